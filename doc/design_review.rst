@@ -1,0 +1,153 @@
+=======================
+Leven-DWB design review
+=======================
+
+Before design work the architecture was checked by engineers who had no part
+in it, each fault with a concrete case worked step by step. Rows 1 to 10 are
+those faults, and rows 11 to 13 were found while the design was detailed.
+The design described in Leven-DWB specification carries every fix. Status
+is "planned" where the covering test or run has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 14 30 16 6
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - At a dW block boundary tap 7 is updated in cycles n and n+3. The
+       second update skipped its bank read because the first was still in
+       flight, and by its add in n+5 the first had been written and was no
+       longer forwarded, so it was lost. One input bubble does the same at
+       distance 4.
+     - wrong results
+     - The bank read is always issued. A write to the same word and half
+       that lands during A0 or A1 replaces the read data. S is the operand
+       only when the bank's previous valid update had the same address.
+     - forwarding run (distances 1 to 6, with and without bubbles), and
+       the workload run's count of each distance
+     - planned
+   * - 2
+     - Chaining compared word addresses only. With W = 28 a run ends on tap 0
+       of channel l and the next group starts on tap 0 of channel l+4, the
+       other half of that word, which then chained from channel l's sum.
+       W = 32 never shows it.
+     - wrong results
+     - An address is a word and a half. The halves never chain into each
+       other.
+     - dw_shapes run (W of 28, 4 and 10, every group change)
+     - planned
+   * - 3
+     - The carry-propagate add was 40 bits wide. Nine products of BF16
+       0x3FFF x 0x3FFF at one exponent sum to about 1.12 x 2^39 and wrapped
+       to a negative value.
+     - wrong results
+     - The tree, the adder and the leading-zero count are 41 bits wide.
+     - specials run (all-0x3FFF and all-0x3FF8 windows of both signs, both
+       modes)
+     - planned
+   * - 4
+     - Every tile edge was padded with zeros. A 64x64 map cut into four
+       tiles lost dY[32][x] from dX[31][x] and every dW term across a tile
+       edge.
+     - wrong results on maps above 32x32
+     - Each edge of a job is padding or a halo. Halo rows and columns come in
+       the input stream, at most 32 pixels to a row.
+     - halo_map run (40x40 map in halo tiles, both modes, against the model
+       of the whole map)
+     - planned
+   * - 5
+     - Ports took transfers during reset. ``s_axis_tready`` was still 1 at
+       the first edge of a core reset, a doorbell could complete in the
+       cycles before the APB side saw the core reset, and a clock-gated
+       register (the accumulator's chaining state) kept a random value
+       through reset.
+     - wrong results, breaks the reset rules
+     - ``s_axis_tready`` is gated by the synchronized core reset. A doorbell
+       completes only on the core's answer, with pslverr if the core is or
+       goes into reset. Gate enables include the reset, and the chaining
+       state is cleared by reset, drain and clear.
+     - reset run, and gate-level simulation in sign-off from random and
+       all-ones starts
+     - planned
+   * - 6
+     - Used as an output queue, the two single-port result banks had two
+       accesses a cycle for four needed, so each one-cycle stall of
+       ``m_axis_tready`` cost about 28 cycles (eleven stalls miss 4,400),
+       and drain beats in flight had no place to go.
+     - misses throughput, loses drain beats
+     - A dX row runs in two halves. The banks take the first half at two
+       words a cycle and return it during the second, so results leave at a
+       beat a cycle. A 16-beat register FIFO takes results and drain beats
+       in flight, and issue runs on its credits.
+     - workload run (figures), and backpressure run (random stalls in dX and in
+       a clearing drain)
+     - planned
+   * - 7
+     - Issue did not wait for the kernels. A dX tile with W = 4 issued group
+       1 before its kernel words had been read from the single-port kernel
+       bank.
+     - wrong results
+     - The lanes hold all 16 channels' kernels of the tile, and issue waits
+       until they are loaded.
+     - small_tiles run (W of 1 to 4, slot change between back-to-back tiles)
+     - planned
+   * - 8
+     - With the macro columns flush with the west edge, about 12 um of edge
+       was left for 259 pins that need about 25 um at two M4 tracks each.
+     - floorplan does not close
+     - A west strip at least 14 um wide holds the port logic, and the pins
+       spread over the whole edge on M4 and M6.
+     - floorplan check script in CI (pin sides and layers), and the picture
+       of the first placement
+     - planned
+   * - 9
+     - Four accumulator banks stacked at the lanes' pitch take 134.4 of
+       141 um, which leaves no room for the sequencer, the APB side and the
+       crossings.
+     - floorplan does not close
+     - The banks stand two by two, and a south band at least 18 um high
+       holds the control logic.
+     - first placement (utilization and congestion of the south band)
+     - planned
+   * - 10
+     - Static IR drop was fed along every M9 strap, which reads a fraction
+       of a percent and proves little, and the macros' estimated power was
+       added on top of their Liberty power, counting it twice.
+     - misleading IR figure, power overstated
+     - The grid is fed at points spaced like the NPU top's bumps, and the
+       macro power adds only what the Liberty power falls short of 3 mW
+       (256x64) and 2 mW (128x64).
+     - sign-off power and IR run, with feed points and macro power in its
+       run record
+     - planned
+   * - 11
+     - The block's LEF would have obstructed the M7 tracks reserved for the
+       NPU top, so the top could not route its buses over the block.
+     - top cannot route
+     - The reserved tracks are blocked only while the block routes. The LEF
+       leaves them open and obstructs the rest of M7.
+     - check of the hand-off LEF (not built yet)
+     - planned
+   * - 12
+     - With an asynchronously asserted reset ``s_axis_tready`` fell between
+       clock edges into the running scratchpad, where some flops could see
+       the fall and others not.
+     - corrupts the scratchpad's state
+     - The reset synchronizer synchronizes assertion as well, so ready falls
+       on a clock edge.
+     - reset run, and the crossing check in sign-off
+     - planned
+   * - 13
+     - A doorbell to a full queue held the APB bus until an entry freed. If
+       software must still start the stream of a queued job, no entry ever
+       frees.
+     - deadlock
+     - The doorbell is answered at once, refused with pslverr when the queue
+       is full.
+     - errors run
+     - planned

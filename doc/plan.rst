@@ -1,0 +1,931 @@
+=======================
+Leven-DWB specification
+=======================
+
+Leven-DWB is the backward engine for 3x3 depthwise convolution in the NPU's
+training path. It is hardened flat in ASAP7 as one block, ``dwb``, closed at
+909 ps and placed four times at the NPU top, once for each core.
+
+A job hands the block one tile of up to 32x32 pixels and 16 channels. In
+input-gradient mode (dX) the block convolves the output gradients with the
+flipped kernels and streams the FP32 results out. In weight-gradient mode
+(dW) it correlates activations with output gradients and adds the sums into
+FP32 accumulator banks, which a later drain job streams out. Stride is 1, and
+every tile edge is either one pixel of zero padding or a one-pixel halo taken
+from the neighbouring tile. Activations, gradients and kernels are BF16.
+
+Data flows west to east. Input beats from the scratchpad enter a line buffer
+of eight SRAM banks. A transpose stage turns each pixel-major word into
+per-lane operand windows, and the lanes form nine BF16 products a cycle and
+reduce them to one FP32 value. In dX that value is a result. In dW it is one
+update of an accumulator bank. Results and drained weight gradients leave on
+the east edge. A sequencer runs jobs from a two-entry queue that software
+fills over APB. What is seen at the ports and registers is specified in
+Leven-DWB interface.
+
++-----------------------+-------------------------------------------------------+
+| module                | function                                              |
++=======================+=======================================================+
+| ``dwb_apb_regs``      | registers on ``pclk``, doorbell, errors, interrupt    |
++-----------------------+-------------------------------------------------------+
+| ``dwb_cmd_cdc``       | descriptors into the core, answers and status back    |
++-----------------------+-------------------------------------------------------+
+| ``dwb_sequencer``     | job queue, band, row, block and tap counters, issue   |
++-----------------------+-------------------------------------------------------+
+| ``dwb_stream_in``     | input beats, tlast check, per-bank write queues       |
++-----------------------+-------------------------------------------------------+
+| ``dwb_line_buffer``   | eight banks holding 16 row slots                      |
++-----------------------+-------------------------------------------------------+
+| ``dwb_transpose``     | line-buffer words into each lane's staging            |
++-----------------------+-------------------------------------------------------+
+| ``dwb_kernel_store``  | flipped kernels of seven slots, lanes' kernel         |
+|                       | registers                                             |
++-----------------------+-------------------------------------------------------+
+| ``dwb_lane`` (LANES)  | nine products, alignment, reduction, rounding         |
++-----------------------+-------------------------------------------------------+
+| ``dwb_accumulator``   | one 1R1W bank with its FP32 adder and forwarding      |
+| (4)                   |                                                       |
++-----------------------+-------------------------------------------------------+
+| ``dwb_result_buffer`` | first eight channels of a dX row                      |
++-----------------------+-------------------------------------------------------+
+| ``dwb_stream_out``    | 16-beat output FIFO, beats of results and drains      |
++-----------------------+-------------------------------------------------------+
+
+SRAMs, clock gates and synchronizers sit behind wrappers of their own:
+``dwb_sram_sp_256x64`` (``fakeram_256x64``), ``dwb_sram_1r1w_128x64``
+(``fakeregfile_128x64``), ``dwb_clock_gate`` (``ICGx1_ASAP7_75t_R``),
+``dwb_sync`` (two flops) and ``dwb_reset_sync``. Constants that several
+units use are in the package ``dwb_pkg``.
+
+
+Numerics
+========
+
+Every result is fixed bit for bit. The reference model, the RTL and the
+testbench follow the rules below and nothing else.
+
+A BF16 value has a sign, an 8-bit exponent field ``e`` and a 7-bit fraction
+``f``. It reads as zero when ``e`` is 0, whatever ``f`` holds, so subnormal
+inputs are flushed. It reads as infinity when ``e`` is 255 and ``f`` is 0,
+as NaN when ``e`` is 255 and ``f`` is not 0, and otherwise as a normal number
+with the 8-bit significand ``{1,f}``.
+
+Lane dot product
+----------------
+
+A lane takes nine operand pairs (a\ :sub:`i`, b\ :sub:`i`) and returns one
+FP32 value. The products are aligned in a fixed window, summed exactly and
+rounded once.
+
+#. Each product gets the sign ``sa ^ sb`` and a kind. It is NaN if either
+   operand is NaN, or if one is infinity and the other zero. Otherwise it is
+   infinity if either operand is infinity, zero if either is zero, and
+   finite in all other cases. A finite product has the 16-bit mantissa
+   ``P = {1,fa} * {1,fb}`` (so 2^14 <= P < 2^16) and the 9-bit exponent key
+   ``k = ea + eb``.
+#. Any NaN product, or infinite products of both signs, give the NaN
+   ``0x7FC00000``. Otherwise any infinite product gives infinity of its sign
+   (``0x7F800000`` or ``0xFF800000``).
+#. ``Emax`` is the largest ``k`` among the finite nonzero products. Zero
+   products take no part in it. With no finite nonzero product the result is
+   ``0x00000000``.
+#. Each finite product is aligned into a 36-bit window as
+   ``A = (P << 20) >> (Emax - k)``. Bits shifted out are dropped, and ``A``
+   is 0 when ``Emax - k`` is 36 or more. The sign is then applied as a 37-bit
+   two's complement term.
+#. The nine terms are added exactly into ``T``, a 41-bit two's complement
+   sum. It cannot overflow (see below).
+#. If ``T`` is 0 the result is ``0x00000000``. Otherwise the result sign is
+   the sign of ``T``, ``M = |T|`` (below 2^40), ``n`` is the position of the
+   leading one of ``M`` (0 to 39), and the biased exponent before rounding is
+   ``x = Emax + n - 161``.
+#. ``M`` is rounded to 24 significant bits, to nearest even. For ``n > 23``
+   the kept part is ``M >> (n - 23)``, the guard bit is bit ``n - 24`` and the
+   sticky bit is the OR of the bits below it. The kept part is incremented
+   when ``guard & (sticky | kept[0])``. For ``n <= 23`` the value is exact.
+   A carry to 2^24 gives 2^23 and ``x + 1``.
+#. After rounding, ``x >= 255`` gives infinity of the result sign and
+   ``x <= 0`` gives ``0x00000000``. Otherwise the result is
+   ``sign << 31 | x << 23 | kept[22:0]``.
+
+Note that flushing always gives +0, also for a negative sum, and that the
+window truncates the magnitude, so a small product is lost even where larger
+ones cancel. The constant 161 places a single product 1.0 x 1.0 (``Emax`` =
+254, ``A`` = 2^34, ``n`` = 34) at ``x`` = 127.
+
+A term is just below 2^36 at most (mantissa 255 x 255), so nine of them
+need 40 magnitude bits and a sign. Nine products of BF16 ``0x3FFF`` squared
+at one exponent sum to about 1.12 x 2^39, which is why the tree, the
+carry-propagate adder and the leading-zero count are all 41 bits wide. That
+case gives ``0x420EE090``, or ``0xC20EE090`` with one operand negated.
+
+The examples below use ``0x3F80`` (1.0) as the second operand of every
+product and leave the unused pairs at zero.
+
++-------------------------------+--------------+--------------------------------+
+| first operands                | result       | why                            |
++===============================+==============+================================+
+| 0x3F80, 0x3380 (2^-24)        | 0x3F800000   | ``T`` = 2^34 + 2^10, guard 1,  |
+|                               |              | sticky 0, kept even, no round  |
++-------------------------------+--------------+--------------------------------+
+| 0x3F80, 0x3380, 0x3080        | 0x3F800001   | 2^-30 aligns to 2^4, sets      |
+| (2^-30)                       |              | sticky, rounds up              |
++-------------------------------+--------------+--------------------------------+
+| 0x3F80, 0x3380, 0x2D00        | 0x3F800000   | 2^-37 lies past the window     |
+| (2^-37)                       |              | (shift 37), sticky stays 0     |
++-------------------------------+--------------+--------------------------------+
+| 0x3F80, 0xBF80, 0x2B80        | 0x00000000   | 1 - 1 cancels, 2^-40 was       |
+| (2^-40)                       |              | truncated away                 |
++-------------------------------+--------------+--------------------------------+
+
+An exact sum rounded once would give ``0x3F800001`` in the third case and
+``0x2B800000`` in the fourth.
+
+Accumulator add
+---------------
+
+An accumulator keeps its running sum in the form (nan, inf, sign, ``e``,
+``m``), where ``e`` is a 10-bit unsigned exponent and ``m`` a signed integer
+with ``|m| < 2^32``. Its value is ``m * 2^(e - 158)``.
+
+An FP32 value ``v`` is unpacked as follows. Exponent 255 gives infinity
+(fraction 0) or NaN. Exponent 0 gives zero (``e`` = 0, ``m`` = 0), so a
+subnormal pattern read from a bank counts as zero. Any other value gives
+``e`` = its exponent and ``m = +/-({1,f} << 8)``.
+
+``add(X, Y)`` of two values in that form is:
+
+- NaN if either is NaN, or both are infinite with different signs
+- else infinity of its sign if either is infinite
+- else zero if both ``m`` are 0, and the other operand unchanged if one
+  ``m`` is 0
+- else, with ``E = max(eX, eY)``, each magnitude is shifted right by
+  ``E - e`` (truncated, 0 for a shift of 32 or more), the signs are applied
+  and the two are added exactly. A sum of magnitude 2^32 or more is shifted
+  right by one (truncated) and ``E`` is incremented. The result ``(E, sum)``
+  is called S.
+
+``round(S)`` gives ``0x7FC00000`` for NaN, the signed infinity for
+infinity and ``0x00000000`` for ``m`` = 0. Otherwise ``M = |m|`` is shifted
+left by its leading-zero count ``z`` in 32 bits and ``x = e - z``. The kept
+part is ``M[31:8]``, the guard bit ``M[7]`` and the sticky bit the OR of
+``M[6:0]``. Rounding to nearest even, the carry, infinity for ``x >= 255``
+and +0 for ``x <= 0`` follow the lane rules.
+
+Bank update rule
+----------------
+
+Each accumulator bank sees a sequence of updates (word ``w``, half ``h``,
+lane sum ``Y``). The operand ``X`` of an update is chosen as follows:
+
+- If the bank's previous valid update had the same word and half, ``X`` is
+  that update's S, unrounded.
+- Otherwise ``X`` is ``unpack`` of the bank's current value at (``w``,
+  ``h``), which includes the rounded write of every earlier update.
+
+The bank then holds ``round(add(X, unpack(Y)))``, and ``add(X, unpack(Y))``
+becomes the S that the next update may chain from. The previous-update state
+is cleared by reset and at the start of every drain and clear job, so a
+first update after a clear reads the cleared bank and never a stale S. It is
+not cleared between dW jobs, but a tile ends on channels 12 to 15 and the
+next starts on channels 0 to 3, so no chain crosses a tile boundary.
+
+Chaining depends only on the order of updates, never on their cycle
+distance, so bubbles do not change a result and the model needs only the
+schedule. The two channels in one word (its two halves) never chain into
+each other.
+
+For example, a bank holds 1.0 and receives two updates of 2^-24 at the same
+address back to back. The first gives S = (127, 2^31 + 2^7), which rounds to
+``0x3F800000`` (a tie, kept even). The second chains from that S and gives
+2^31 + 2^8, which rounds to ``0x3F800001``. Two separately rounded adds would
+have left ``0x3F800000``.
+
+Note that S is not bounded by the FP32 range. A chain can carry S past
+exponent 254 while the bank holds infinity, and a later update of the chain
+works from S, not from the stored infinity.
+
+
+Schedules
+=========
+
+``LANES`` is written L below (4 planned, 2 supported). Channel group ``g``
+covers channels ``L*g`` to ``L*g + L - 1``, and lane ``l`` takes channel
+``L*g + l``. A group never straddles a 64-bit line-buffer word, which is why
+L is 2 or 4. Both schedules are fixed exactly, because the order of dW
+updates decides every chained rounding.
+
+Input-gradient tiles (dX)
+-------------------------
+
+The result is
+
+``dX[c][y][x] = sum over i, j in 0..2 of dY[c][y+i-1][x+j-1] * K[c][2-i][2-j]``
+
+and the nine products of one pixel form one lane dot product. The issue
+order is:
+
+- for each row ``y`` from 0 to H-1
+- for each half ``h`` (channels 0 to 7, then 8 to 15)
+- for each pixel ``x`` from 0 to W-1
+- for each group of that half (``8/L`` groups), one cycle
+
+Each lane keeps a 3x3 window for each group of the half and slides it one
+column every ``8/L`` cycles. At four lanes every cycle reads three
+line-buffer words, rows ``y-1``, ``y`` and ``y+1`` at column ``x+1`` in the
+group's channel quad. The first two columns of each half row are read ahead
+on the line buffer's fourth read port, so a half-row change costs no cycle.
+
+Results of the first half go into the result banks. During the second half
+each pixel's first beat (channels 0 to 7) is read back from the banks while
+its second beat comes from the lanes, so results leave pixel-major at one
+beat a cycle. A row at four lanes takes 4W cycles, and the output is busy
+during its second half.
+
+A tile takes ``H x W x 16 / L`` issue cycles, 32 x 32 x 4 = 4,096 at
+32x32 and four lanes. Before its first issue the tile's 36 kernel words are
+read into the lanes' kernel registers, one a cycle with three cycles of
+latency, so back-to-back tiles follow each other about every
+4,096 + 39 = 4,135 cycles.
+
+Weight-gradient tiles (dW)
+--------------------------
+
+For each tap ``t = 3i + j`` and channel ``c`` the engine adds, block by
+block,
+
+``sum over the block's pixels (y, x) of X[c][y+i-1][x+j-1] * dY[c][y][x]``
+
+into the accumulator of channel ``c``, tap ``t`` and the job's slot. Rows
+form bands of three (the last band has ``H mod 3`` rows when that is not 0)
+and each band is cut into blocks three columns wide (the last has
+``W mod 3`` columns). Missing pixels of a short band or block give zero
+products. The issue order is:
+
+- for each band
+- for each group ``g`` from 0 to ``16/L - 1`` (a band and group form a run)
+- for each block ``b`` from west to east, starting at 0 in every run
+- for each tap, 0 to 8 when ``b`` is even and 8 to 0 when ``b`` is odd, one
+  cycle
+
+In that cycle lane ``l`` sums the nine products of its block and tap and
+sends the sum to bank ``c mod 4`` (bank ``l`` at four lanes), word
+``(slot*9 + t)*2 + c div 8``, half ``(c div 4) mod 2``, with ``c = L*g + l``.
+For the block the lane holds the nine output gradients and the 5x5
+activations around them. Moving one block east needs 15 new activation words
+and 9 gradient words, so 24 reads every nine cycles. A run's first block
+needs 34 words and is read during the previous run's last block, which is
+why the line buffer offers four read ports.
+
+The serpentine tap order makes the last tap of one block and the first tap
+of the next hit the same address in consecutive cycles. The example below
+is lane 1 (channel 1 in group 0, channel 5 in group 1) in band 0 of a 32x32
+tile, slot ``s``.
+
++---------+-------+-------+---------+-------------+---------------+------+
+| cycles  | group | block | columns | taps        | word          | half |
++=========+=======+=======+=========+=============+===============+======+
+| 0-8     | 0     | 0     | 0-2     | 0, 1 ... 8  | (9s + t)*2    | 0    |
++---------+-------+-------+---------+-------------+---------------+------+
+| 9-17    | 0     | 1     | 3-5     | 8, 7 ... 0  | (9s + t)*2    | 0    |
++---------+-------+-------+---------+-------------+---------------+------+
+| 18-26   | 0     | 2     | 6-8     | 0, 1 ... 8  | (9s + t)*2    | 0    |
++---------+-------+-------+---------+-------------+---------------+------+
+| 90-98   | 0     | 10    | 30-31   | 0, 1 ... 8  | (9s + t)*2    | 0    |
++---------+-------+-------+---------+-------------+---------------+------+
+| 99-107  | 1     | 0     | 0-2     | 0, 1 ... 8  | (9s + t)*2    | 1    |
++---------+-------+-------+---------+-------------+---------------+------+
+
+Tap 8 is updated in cycles 8 and 9 (distance 1, chained through S), tap 7
+in cycles 7 and 10 (distance 3) and tap 6 in cycles 6 and 11 (distance 5).
+Without bubbles the same-address distances are odd. Bubbles add the even
+ones.
+
+With ``W`` = 28 a run has ten blocks and ends on tap 0 of block 9. The next
+run starts with tap 0 of channel 5, which is the other half of the word that
+channel 1 just updated. That update reads the bank and does not chain,
+because an address is a word and a half.
+
+A tile takes ``ceil(H/3) x ceil(W/3) x 9 x 16 / L`` cycles, which is
+11 x 11 x 9 x 4 = 4,356 at 32x32 and four lanes. That leaves 44 cycles of
+the 4,400-cycle budget, so band, group, block and tile changes cost no
+cycle. Staging is double-buffered, and the next tile's rows are loaded while
+the last band runs.
+
+Tile overlap
+------------
+
+In both modes the next tile's first rows enter free row slots while the
+current tile's last rows are processed, and the sequencer takes up the next
+job as soon as the running one has issued its last operation. The exceptions
+are drain and clear jobs, which wait until the last accumulator update has
+been written, and the kernel rules in Leven-DWB interface, section Ordering.
+The steady-state tile period is therefore the issue count, plus the
+kernel read in dX.
+
++------+------+--------------------+--------------------+--------------------+
+| L    | mode | issue cycles,      | period, about      | budget             |
+|      |      | 32x32 tile         |                    |                    |
++======+======+====================+====================+====================+
+| 4    | dX   | 4,096              | 4,135              | 4,400              |
++------+------+--------------------+--------------------+--------------------+
+| 4    | dW   | 4,356              | 4,356              | 4,400              |
++------+------+--------------------+--------------------+--------------------+
+| 2    | dX   | 8,192              | 8,231              | none               |
++------+------+--------------------+--------------------+--------------------+
+| 2    | dW   | 8,712              | 8,712              | none               |
++------+------+--------------------+--------------------+--------------------+
+
+
+Lane pipeline
+=============
+
++-------+---------------------------------------------------------------------+
+| stage | work                                                                |
++=======+=====================================================================+
+| L0    | issue, line-buffer address                                          |
++-------+---------------------------------------------------------------------+
+| L1    | SRAM read (218 ps typical, derated by 10%), registered beside the   |
+|       | bank                                                                |
++-------+---------------------------------------------------------------------+
+| L2    | transpose multiplexer into the lane's staging registers             |
++-------+---------------------------------------------------------------------+
+| L3    | operand select (tap offset in the 5x5 staging in dW)                |
++-------+---------------------------------------------------------------------+
+| L4    | nine 8x8 mantissa products, exponent keys, signs, special flags     |
++-------+---------------------------------------------------------------------+
+| L5    | largest exponent of nine, shift amounts                             |
++-------+---------------------------------------------------------------------+
+| L6    | alignment into the 36-bit window, two's complement                  |
++-------+---------------------------------------------------------------------+
+| L7-L8 | carry-save tree of nine, 41-bit carry-propagate add                 |
++-------+---------------------------------------------------------------------+
+| L9    | 41-bit leading-zero count, normalize                                |
++-------+---------------------------------------------------------------------+
+| L10   | round to nearest even, flush, overflow, FP32 result                 |
++-------+---------------------------------------------------------------------+
+
+``dwb_lane_dot`` takes its operands from the L3 registers and delivers the
+sum in the L10 registers, ``LANE_DOT_LATENCY`` = 7 cycles later. A stage may
+be split where placed timing needs it, and the latency constant then
+changes with it.
+
+The pipeline never stalls. The sequencer issues an operation only when its
+operands are in the line buffer, the tile's kernels are in the lanes' kernel
+registers and, in dX, the output FIFO has a credit for every result in
+flight. A bubble is a cleared valid bit, and each stage's registers are
+clock-gated by their own valid. Because nothing stalls, no stall signal
+has to reach every lane's registers in one cycle.
+
+
+Accumulators
+============
+
+Each of the four accumulators owns one 128x64 bank (bank ``b`` holds the
+channels with ``c mod 4 = b``) and an FP32 adder.
+
++-------+---------------------------------------------------------------------+
+| stage | work                                                                |
++=======+=====================================================================+
+| A0    | lane sum in, bank read always issued                                |
++-------+---------------------------------------------------------------------+
+| A1    | read data registered, replaced by any write to the same word and    |
+|       | half that lands during A0 or A1, address compare for chaining       |
++-------+---------------------------------------------------------------------+
+| A2    | operand select, align, add, carry shift, giving S                   |
++-------+---------------------------------------------------------------------+
+| A3-A4 | normalize, round to nearest even, masked write                      |
++-------+---------------------------------------------------------------------+
+
+The S register feeds the operand select of A2 in the next cycle. That loop
+(select, exponent compare, alignment shift, 33-bit signed add and the
+one-bit carry shift) is one cycle by construction, because a tap can be
+updated again in the very next cycle, and it is the path that sets the
+clock. Normalization and rounding stay out of it in A3 and A4, and the
+address compare is made in A1. The loop's slack is reported on its own at SS
+and FF.
+
+The S register loads only on a valid update, so it always holds the previous
+valid update's sum. The table shows where the operand of a second update to
+the same address comes from when the first was issued in cycle ``n`` (its
+write is presented in ``n + 4`` and read back from ``n + 5``).
+
++----------+---------------------------------+----------------------------------+
+| distance | only bubbles in between         | other updates in between         |
++==========+=================================+==================================+
+| 1        | S                               | (not possible)                   |
++----------+---------------------------------+----------------------------------+
+| 2        | S                               | never issued by the schedule     |
++----------+---------------------------------+----------------------------------+
+| 3        | S                               | write lands in A1, captured      |
++----------+---------------------------------+----------------------------------+
+| 4        | S                               | write lands in A0, captured (the |
+|          |                                 | same-cycle read returns old data)|
++----------+---------------------------------+----------------------------------+
+| 5, 6     | S                               | bank read                        |
++----------+---------------------------------+----------------------------------+
+
+The pattern A, B, A at distance 2 would miss the write, and the dW schedule
+never issues it to one bank. Writes use the bank's bit mask of their half,
+so the two halves of a word never disturb each other.
+
+A drain or clear access is issued only when no update is in A0 to A4
+(``busy`` low) and no update is issued in the same cycle. A drain therefore
+starts after the last dW update has been written and reads it. Drain data
+is valid ``ACC_DRAIN_LATENCY`` = 2 cycles after the read.
+
+
+Memories
+========
+
++---------------------------+-------+--------------------------+----------------+
+| use                       | count | macro                    | words used     |
++===========================+=======+==========================+================+
+| line buffer               | 8     | ``fakeram_256x64``       | 2,048          |
++---------------------------+-------+--------------------------+----------------+
+| dX results                | 2     | ``fakeram_256x64``       | 2 x 64         |
++---------------------------+-------+--------------------------+----------------+
+| flipped kernels           | 1     | ``fakeram_256x64``       | 252            |
++---------------------------+-------+--------------------------+----------------+
+| weight-gradient           | 4     | ``fakeregfile_128x64``   | 4 x 126        |
+| accumulators              |       |                          |                |
++---------------------------+-------+--------------------------+----------------+
+
+The 256x64 macro is single-port, 16.72 x 42.0 um, with read data registered
+in the macro and valid one cycle after the access. The 128x64 macro has one
+read and one write port, 8.36 x 33.6 um, and a bit mask. A read and a write
+of one address in the same cycle return the old data. Both have their pins
+on the west edge on M4 and block M1 to M4. Their Liberty views are typical
+only, so SRAM timing carries a 10% derate and is an estimate. In shift mode
+every wrapper holds its enables off (input ``hold_off``, driven by
+``scan_en``).
+
+Line buffer
+-----------
+
+The eight banks hold 16 row slots of 128 words, one row of up to 32 pixels
+with four words a pixel. Word (slot ``r``, column ``x``, quad ``q``) holds
+channels ``4q`` to ``4q + 3`` of pixel ``x``, channel ``4q + j`` in bits
+``16j + 15 : 16j``. It is stored in bank ``(x + 2q + 3r) mod 8`` at address
+``r*16 + q*4 + (x >> 3)``.
+
+This map has the properties the schedules rely on. The four words of one
+input beat go to four different banks. Slots ``r-1``, ``r`` and ``r+1`` at
+one (``x``, ``q``) are in three banks, also across the wrap from slot 15 to
+slot 0. Four consecutive columns of one row are in four banks. For example,
+slot 5, column 10 puts quads 0 to 3 in banks 1, 3, 5 and 7 at addresses 81,
+85, 89 and 93, and slots 4, 5 and 6 put quad 0 of column 10 in banks 6, 1
+and 4.
+
+Rows take slots in arrival order. In dW an activation row always takes an
+even slot and its gradient row the odd slot after it, and an odd slot is
+skipped where needed. Three activation rows two slots apart are still in
+three banks, but the first and fifth rows of a 5x5 window fall in one bank,
+so the sequencer reads them in different cycles.
+
+Reads come first. Each bank has a write queue, input words wait there until
+their bank is free, and ``s_axis_tready`` falls when a queue is full. A row
+slot is read only after its row has been written completely, and written
+only after the last read of the row it held before. Per cycle dX needs three
+reads and one write, and dW 24 reads per nine cycles (34 at the start of a
+run) and 1.9 writes, so at most 5.7 of the eight banks' accesses.
+
+Result banks
+------------
+
+A word holds two FP32 values of adjacent channels, the lower channel in bits
+31:0. At four lanes each first-half cycle writes one word to each bank,
+channels ``4g'`` and ``4g' + 1`` to bank 0 and ``4g' + 2`` and ``4g' + 3``
+to bank 1, at address ``2x + g'`` (``g'`` is the group within the half).
+Each bank then holds ``2W`` words of a half row. The banks cannot queue the
+result stream, because four results a cycle would need two words written and
+two read, and two single-port banks give two accesses in all. That is why a
+dX row runs in two halves, with both banks written in every first-half cycle
+and read in every second-half cycle.
+
+Output FIFO
+-----------
+
+``dwb_stream_out`` holds a register FIFO of 16 beats. It takes results and
+drain beats that are in flight when ``m_axis_tready`` falls, and issue runs
+on its credits. At full rate about 12 beats are in the lane and bank
+pipelines, which sets the depth. A stall then costs exactly its own length.
+
+Kernel bank
+-----------
+
+The word at address ``(slot*9 + k)*4 + q`` holds flipped tap ``k = 8 - t``
+of channels ``4q`` to ``4q + 3`` of kernel slot ``slot`` (0 to 6), channel
+``4q + j`` in bits ``16j + 15 : 16j``. A kernel load writes 36 words, and a
+dX tile reads the same 36 words into the lanes' kernel registers, which hold
+all 16 channels of the tile.
+
+Accumulator banks
+-----------------
+
+Bank ``b`` holds channel ``c`` with ``c mod 4 = b``, at pair ``p = c div 8``
+and half ``h = (c div 4) mod 2``. The word address is
+``w = (slot*9 + t)*2 + p`` for slot 0 to 6 and tap 0 to 8, so a slot is the
+18 words from ``slot*18``. Half 0 is bits 31:0 and half 1 bits 63:32. One
+word from each bank at one address is one output beat of eight channels.
+
+
+Jobs and halos
+==============
+
+Jobs run in queue order, one at a time at the issue stage: kernel load (nine
+beats, stored flipped in a slot), dX tile, dW tile, drain of a slot (18
+beats, optionally clearing it) and clear. A tile has an output region of H
+by W pixels, 1 to 32 each, and 16 channels. Each of its four edges is either
+zero padding or a halo that comes in the input stream, activations in dW and
+output gradients in dX. An input row with its halo columns is at most 32
+pixels, so a tile with both side halos has at most 30 output columns. A map
+larger than 32x32 is cut into tiles with halos on their inner edges, and the
+results equal those of the whole map. Descriptors, beat orders and the queue
+are specified in Leven-DWB interface, section Jobs.
+
+
+Clocks and modes
+================
+
++---------------+-------+------------------------------------+--------------+
+| SDC clock     | port  | func                               | shift        |
++===============+=======+====================================+==============+
+| ``core_clk``  | clk   | 909 ps (1.1 GHz at SS, 0.63 V,     | 10 ns        |
+|               |       | 100 C)                             |              |
++---------------+-------+------------------------------------+--------------+
+| ``apb_clk``   | pclk  | 10 ns, asynchronous to core_clk    | 10 ns        |
++---------------+-------+------------------------------------+--------------+
+
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Setup is
+closed at SS, hold at SS and FF, with 5% OCV and extracted parasitics. In
+``func`` mode ``test_mode`` and ``scan_en`` are 0, in ``shift`` mode both
+are 1.
+
+Each interface's budget is the external delay on its edge, for inputs and
+outputs alike. What is left inside is the period less the budget and the
+setup uncertainty.
+
++------------------------+---------+----------------------------------------+
+| interface              | budget  | left inside at 909 ps                  |
++========================+=========+========================================+
+| ``s_axis`` (west)      | 410 ps  | 472 ps                                 |
++------------------------+---------+----------------------------------------+
+| ``m_axis`` (east)      | 360 ps  | 522 ps                                 |
++------------------------+---------+----------------------------------------+
+| APB, irq (south)       | 4 ns    | 6 ns less uncertainty, at 10 ns        |
++------------------------+---------+----------------------------------------+
+| scan ports (shift)     | 4 ns    | 6 ns less uncertainty, at 10 ns        |
++------------------------+---------+----------------------------------------+
+
+For an output the 472 ps or 522 ps include the clock latency to the
+launching register, so ``s_axis_tready`` and every ``m_axis`` output come
+from registers next to their pins, with only the reset gate after
+``s_axis_tready``'s register. The minimum external delay is 0 on every port,
+so each input register must also meet hold against a pin that changes at
+the clock edge.
+
+Signals between the two clocks pass only through ``dwb_cmd_cdc`` and the
+reset synchronizers. Single control bits go through ``dwb_sync``. Data
+(descriptor, answer bit, status payload) is held stable while its request
+or acknowledge is high. Free queue entries cross Gray coded (00, 01, 11),
+since in operation they change by one at a time. A core reset can jump from
+00 to 11, and the 10 that may be seen on the way reads as one free entry.
+Every crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` of one core period, 909 ps. Clock
+groups are not used, because they would leave these wires unbounded, and a
+held word must settle before its synchronized strobe is seen two cycles
+later.
+
+
+Resets
+======
+
+Each domain has one ``dwb_reset_sync``. It samples its reset pin (``rst_n``
+or ``presetn``) with two plain flops and drives the domain's synchronous
+``reset_n``, so both assertion and release are synchronized. There is no
+asynchronous-reset flop in the design. We synchronize the assertion too
+because ``s_axis_tready`` is gated by the core reset, and a fall between
+clock edges into the running scratchpad could be caught by some of its flops
+and not by others. In ``test_mode`` the synchronizer is bypassed and its
+output is the pin.
+
+Every other flop either resets synchronously from its domain's ``reset_n``
+or has no reset. Every clock-gate enable includes ``~reset_n``, so gated
+registers see the reset. SRAM contents are not cleared. What a reset does at
+the ports is specified in Leven-DWB interface, section Resets.
+
+Both clocks must run during either reset. The minimum lengths below are
+derived from the command crossing, which is the only handshake that a reset
+of one domain must leave clean.
+
++----------------------------------------------------+-------------------------+
+| core reset, worst case from the fall of ``rst_n``  | time                    |
++====================================================+=========================+
+| core enters reset (two flops and sampling phase)   | 3 clk                   |
++----------------------------------------------------+-------------------------+
+| APB side sees the core in reset through            | + 3 pclk                |
+| ``dwb_sync``                                       |                         |
++----------------------------------------------------+-------------------------+
+| APB side ends a waiting doorbell with pslverr and  | + 1 pclk                |
+| drops its request                                  |                         |
++----------------------------------------------------+-------------------------+
+| core sees the request low                          | + 3 clk                 |
++----------------------------------------------------+-------------------------+
+
+The core must still be in reset at that point, or a request from before the
+reset could be accepted after it. The core leaves reset 2 to 3 clk after
+``rst_n`` rises, so ``rst_n`` must be low for at least 4 pclk + 4 clk
+(43.6 ns).
+
+The APB reset drops the request at once. The core sees it low within 3 clk
+and drops its acknowledge one clk later, 3.6 ns in all, and the APB side
+raises a new request only when its synchronized acknowledge is low. The APB
+domain therefore needs only two clean edges of its own reset. The status
+handshake needs nothing more, because the core holds its status request until
+it sees an acknowledge.
+
++--------------+---------------------------------------------------------------+
+| reset        | minimum low time, both clocks running                         |
++==============+===============================================================+
+| ``rst_n``    | 5 pclk periods (50 ns), derived need 43.6 ns                  |
++--------------+---------------------------------------------------------------+
+| ``presetn``  | 3 pclk periods (30 ns)                                        |
++--------------+---------------------------------------------------------------+
+| both         | each its own minimum, released in either order                |
++--------------+---------------------------------------------------------------+
+
+
+Sizing
+======
+
+``LANES`` is the sizing parameter, 4 as planned and 2 also supported. The
+planned size is about 85,000 standard-cell instances at four lanes plus
+the 15 macros, inside the 110,000 cells that sign-off handles in one level
+on ASAP7. The first synthesis counts the cells, and ``LANES`` is set to the
+supported value that comes nearest to 85,000. If the count is still far off,
+the planned size here is corrected, and nothing is added or removed to reach
+a number. The ``ID`` register reports ``LANES``.
+
+
+Floorplan
+=========
+
+The outline is a rectangle of about 3:2, long side west to east, sized for
+63% starting utilization. It is fixed at RTL freeze and never grows. The
+macros' area counts toward the utilization.
+
++-----------------------------+---------------------------------+---------------+
+| quantity                    | rule                            | planned value |
++=============================+=================================+===============+
+| standard-cell area          | synthesized cell area           | 10,000 um2    |
+| ``A_cells``                 |                                 | (estimate, to |
+|                             |                                 | be set by the |
+|                             |                                 | first         |
+|                             |                                 | synthesis)    |
++-----------------------------+---------------------------------+---------------+
+| macro area                  | 11 x 16.72 x 42.0 + 4 x 8.36 x  | 8,848 um2     |
+|                             | 33.6                            |               |
++-----------------------------+---------------------------------+---------------+
+| core area                   | (``A_cells`` + 8,848) / 0.63    | 29,918 um2    |
++-----------------------------+---------------------------------+---------------+
+| width                       | sqrt(1.5 x core area)           | 211.8 um      |
++-----------------------------+---------------------------------+---------------+
+| height                      | width / 1.5, in whole 0.27 um   | 141.2 um      |
+|                             | rows                            | (523 rows)    |
++-----------------------------+---------------------------------+---------------+
+
+The planned values follow from the estimate and change with the synthesized
+area. The layout scripts compute the outline from that one figure.
+
+Columns west to east
+--------------------
+
+::
+
+   +----+----+----+----+----+----+----+------------+-------+----+----+----+
+   |    | LB |    | LB |    | LB |    | lane 0     |       |    | RB |    |
+   | in | LB | ch | LB | ch | LB | ch | lane 1     | ACC   | ch | RB | out|
+   |    | LB |    | LB |    | KS |    | lane 2     | ACC   |    |    |    |
+   |    |    |    |    |    |    |    | lane 3     |       |    |    |    |
+   |    +-------------------------------------------------------------+    |
+   |    |  south band: sequencer, APB side, crossings, test           |    |
+   +----+----+----+----+----+----+----+------------+-------+----+----+----+
+
++-------------+--------+-------------------------------------------------------+
+| region      | width  | contents                                              |
++=============+========+=======================================================+
+| west strip  | >= 14  | port buffers and input registers                      |
++-------------+--------+-------------------------------------------------------+
+| columns 1-3 | 3 x    | three line-buffer banks each, column 3 two and the    |
+|             | 16.72  | kernel bank, mirrored (FN) so their pins face east    |
++-------------+--------+-------------------------------------------------------+
+| channels    | 3 x    | bank registers and the first transpose stage, east of |
+| 1-3         | >= 14  | each column                                           |
++-------------+--------+-------------------------------------------------------+
+| lanes       | 44.2   | four horizontal stripes, 30.8 um each                 |
++-------------+--------+-------------------------------------------------------+
+| accumulator | 16.72  | two columns of two banks back to back, the west       |
+| banks       |        | column N (pins to the lanes), the east column FN      |
++-------------+--------+-------------------------------------------------------+
+| channel 4   | >= 14  | east accumulators' adders, result-bank registers      |
++-------------+--------+-------------------------------------------------------+
+| result      | 16.72  | two banks, N, pins facing channel 4                   |
+| banks       |        |                                                       |
++-------------+--------+-------------------------------------------------------+
+| east strip  | >= 14  | output FIFO and port registers                        |
++-------------+--------+-------------------------------------------------------+
+
+Widths are in um at the planned outline, and the lanes take what is left. Any
+row segment narrower than 14 um beside a macro gets no tap cells in ASAP7, so
+every strip or channel that holds logic is at least 14 um wide, and narrower
+gaps get placement blockages. The channels are wider than their own logic,
+and the placer spreads the transpose stage and the lanes' staging into them.
+
+The west strip exists for the pins. The 259 west pins need about 25 um of
+edge at two M4 tracks (96 nm) each, but with the first column flush with the
+west edge, the macros' M1 to M4 blockage would leave only the 15 um below
+the column, about 12 um after its halo. The strip frees the whole 141 um
+edge, and the pins are spread over it on M4 and M6.
+
+North to south
+--------------
+
+A line-buffer column is 3 x 42.0 = 126.0 um, which leaves 15.2 um below it,
+just above the tap limit. The four accumulator banks stacked at the lanes'
+pitch would take 4 x 33.6 = 134.4 um and leave 6.8 um, too little for any
+logic row below them. They therefore stand two by two, 67.2 um high,
+centred on the lanes, so the lane pitch is not tied to the bank height.
+
+The south band is at least 18 um high east of the line-buffer columns and
+continues under them at 15.2 um. It holds the sequencer, the APB side, the
+crossings and the test logic by the south pins. At the planned outline it
+gives about 2,150 um2 east of the columns, and the first placement shows
+whether that holds the control logic at the band's utilization. Macros keep
+orientation N or FN, never a 90-degree turn. Final positions come from the
+first placement and are written into the floorplan script, which finds the
+macros by instance name.
+
+Pins
+----
+
++--------+---------------------------------------------+-------+-------------+
+| edge   | ports                                       | pins  | layers      |
++========+=============================================+=======+=============+
+| west   | ``s_axis_*``                                | 259   | M4, M6      |
++--------+---------------------------------------------+-------+-------------+
+| east   | ``m_axis_*``                                | 260   | M4, M6      |
++--------+---------------------------------------------+-------+-------------+
+| south  | clocks, resets, APB, ``irq``, test          | 120   | M5          |
++--------+---------------------------------------------+-------+-------------+
+| north  | none                                        | 0     |             |
++--------+---------------------------------------------+-------+-------------+
+
+West and east pins are spread evenly over the whole edge in bit order. The
+south pins are grouped by interface near the middle of the south band.
+
+Routing layers
+--------------
+
+Signals route on M1 to M7 (``routing.top_layer = M7``). M8 and M9 carry
+power only. A third of the M7 tracks (about 1,100 of 3,310 at the planned
+width) belong to the NPU top, which runs its own buses over the block. M7
+runs north to south, and the reserved tracks form evenly spaced bands of
+whole tracks. The power grid's M6-to-M8 via stacks stand between the bands,
+so the band pitch is chosen together with the grid.
+
+The reservation appears in two forms:
+
+- While the block itself routes, the bands are M7 routing blockages, so
+  the block's own wires use only the other two thirds.
+- The LEF handed to the NPU top leaves the bands open and obstructs the rest
+  of M7. The top's router then sees exactly the tracks it may use and keeps
+  off the block's M7 wires.
+
+Power grid
+----------
+
+The grid runs from M1 to M9:
+
+- M1 and M2 rails along the 0.27 um rows
+- M5 (vertical) and M6 (horizontal) stripes, tied to the macros' M4 supply
+  pins
+- M7 only in the via stacks between M6 and M8, outside the reserved bands
+- M8 (horizontal) and M9 (vertical) straps over the whole block
+
+The M9 straps are the block's supply pins (``VDD``, ``VSS``). Static IR
+drop must stay within 3% of the supply on each rail, and this level, the only
+one in the project, takes the whole limit. Feeding every M9 strap along its
+length would show a fraction of a percent and say little, so the analysis
+feeds each net only at points spaced like the NPU top's bumps. The bump
+pitch is not given yet. Until the NPU top gives its bump map we feed each
+net on a 100 um square grid, with the ``VSS`` grid offset by half a pitch in
+both directions, and the run record lists the points used.
+
+Cell power comes from the workload run's activity. The macros are counted at
+no less than 3 mW for each 256x64 macro (33 mW for eleven) and 2 mW for each
+128x64 macro (8 mW for four). These figures are estimates on abstract models.
+The Liberty views already give about 3 mW for a 256x64 bank that is clocked
+every cycle, so ``power.macro_mw`` adds only the amount by which the
+workload's Liberty power falls short of these figures, and the run record
+states which figures were used.
+
+Clock trees
+-----------
+
+``clk`` and ``pclk`` enter on the south edge. The core tree reaches every
+core register, the west and east port registers included. The APB tree
+serves only the APB side in the south band. The latency to the port
+registers counts against the port budgets above, so the tree's insertion
+delay at the west and east edges is part of the 472 ps and 522 ps.
+
+
+Test and clock gating
+=====================
+
+The design has full scan with 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``). Each chain stays within one clock domain, so no lockup
+latches are needed. The APB domain has its own chain and the core flops are
+balanced over the other 15. No chain ends on a synchronizer's first stage,
+so that stage drives only its second flop. Shift runs at 10 ns on both
+clocks. ``scan_out`` is ``test_mode & chain_out``, which keeps it constant
+in functional mode with no timing exception. The RTL ties ``chain_out`` to 0,
+and the flow replaces flops by scan flops and stitches the chains by
+location after the first global placement.
+
+Every register bank with an enable sits behind ``dwb_clock_gate``. Its
+enable includes ``~reset_n``, and its test enable is ``scan_en``, so every
+flop shifts. In shift mode the SRAM wrappers hold their enables off, so
+shifting never writes a macro.
+
+
+Verification
+============
+
+The reference model implements this specification bit for bit, including
+both schedules, so it reproduces every rounding. The self-checking testbench
+is written from this specification and Leven-DWB interface by an engineer
+other than the RTL's author. It compares every output beat, every register
+read and the drained accumulator contents with the model.
+
++--------------+----------------------------------------------------------------+
+| run          | covers                                                         |
++==============+================================================================+
+| workload     | back-to-back zero-padded 32x32x16 tiles in both modes at four  |
+|              | lanes, output always ready, the figures below, the count of    |
+|              | each same-address distance, activity for power                 |
++--------------+----------------------------------------------------------------+
+| forwarding   | bubbles forced at dW block boundaries, same-address distances  |
+|              | 1 to 6 with and without bubbles                                |
++--------------+----------------------------------------------------------------+
+| dw_shapes    | dW tiles with W of 28, 4 and 10 (even block count), odd block  |
+|              | counts, H mod 3 of 1 and 2, every group change, back-to-back   |
+|              | tiles on one slot, a drain right after the last update         |
++--------------+----------------------------------------------------------------+
+| specials     | all-0x3FFF and all-0x3FF8 windows of both signs, NaN,          |
+|              | infinities of one and both signs, infinity times zero,         |
+|              | subnormal inputs, overflow, flush, rounding ties, in both      |
+|              | modes                                                          |
++--------------+----------------------------------------------------------------+
+| halo_map     | a 40x40 map cut into halo tiles in both modes, compared with   |
+|              | the model on the whole map                                     |
++--------------+----------------------------------------------------------------+
+| reset        | each reset alone and both together at their minimum lengths,   |
+|              | from a random start, mid-traffic and in every cycle of a       |
+|              | command transfer, with an access in the first cycle after each |
+|              | reset                                                          |
++--------------+----------------------------------------------------------------+
+| backpressure | random ``m_axis_tready`` gaps in dX and during a clearing      |
+|              | drain, random ``s_axis_tvalid`` gaps, full write queues        |
++--------------+----------------------------------------------------------------+
+| small_tiles  | dX tiles with W of 1 to 4 and H of 1, slot changes between     |
+|              | back-to-back tiles, a kernel load behind a dX tile on its slot |
++--------------+----------------------------------------------------------------+
+| errors       | invalid descriptors, doorbells to a full queue and during a    |
+|              | core reset, early and late tlast, W1C and interrupt behaviour  |
++--------------+----------------------------------------------------------------+
+| random       | random job sequences, shapes, halos and stalls (seeds 1 and 2) |
++--------------+----------------------------------------------------------------+
+| model_cases  | the worked examples of this specification and the model's      |
+|              | directed numeric cases in ``tests/cases/``                     |
++--------------+----------------------------------------------------------------+
+
+The workload run prints three figures:
+
+- ``FIGURE dx_tile_cycles N`` and ``FIGURE dw_tile_cycles N``, the
+  steady-state cycles per zero-padded 32x32x16 tile at four lanes with
+  ``m_axis_tready`` always high. N is the mean distance between the done
+  events of consecutive tiles over at least three back-to-back tiles after
+  the first. The goal is at most 4,400 for each.
+- ``FIGURE acc_back_to_back N``, the number of accumulator updates whose
+  word and half equal those of the same bank's update in the previous
+  cycle. The goal is at least 1, which shows that such updates run at one
+  a cycle with no stall.
+
+Sign-off adds gate-level simulation of the netlists from random and all-ones
+start states. Our own scripts add a scan shift simulation through every
+chain, a short four-state simulation in which no control output is unknown
+after reset, and a report of the accumulator loop's slack at SS and FF. CI
+runs a script that holds
+the placed design to this floorplan (utilization, keep-outs, pin sides,
+macro orientation, chains and routing layers).
