@@ -96,6 +96,36 @@ package dwb_pkg;
     return word;
   endfunction
 
+  // Descriptor fields a queued job keeps
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [2:0] slot;
+    logic       clear_after;
+    logic [4:0] height_m1;
+    logic [4:0] width_m1;
+    logic       halo_top;
+    logic       halo_bottom;
+    logic       halo_left;
+    logic       halo_right;
+  } job_t;
+
+  // Reserved descriptor bits are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic job_t decode_job(input logic [31:0] bits);
+    job_t job;
+    job.kind = bits[2:0];
+    job.slot = bits[6:4];
+    job.clear_after = bits[7];
+    job.height_m1 = bits[12:8];
+    job.width_m1 = bits[20:16];
+    job.halo_top = bits[24];
+    job.halo_bottom = bits[25];
+    job.halo_left = bits[26];
+    job.halo_right = bits[27];
+    return job;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // What a lane operation carries through the dot product to its consumer
   typedef struct packed {
     logic       gradient;    // dW update, else dX result
