@@ -1,0 +1,54 @@
+# Settings of the dwb layout, by stage
+
+# Libraries
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set vt_flavours {L R SL}
+set site asap7sc7p5t
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Outline
+# The first synthesis at LANES = 4 gave 13,175 um2 of standard cells, and the
+# 15 macros take 8,848 um2. Both fill 63% of the core, at 3:2 with the long
+# side west to east. The outline is fixed from here on and never grows.
+set synthesized_cell_area 13175.0
+set macro_area 8848.2
+set target_utilization 0.63
+set aspect 1.5
+set core_margin 1.08
+
+# Macro columns, west to east
+# Rows narrower than 14 um get no taps, so the west strip, the channels and
+# the east strip are 14 um of rows plus the 2 um row halo of each macro.
+set row_halo 2.0
+set row_halo_vertical 0.54
+set west_strip 16.0
+set channel 18.0
+set east_strip 16.0
+set stack_gap 2.16
+set narrow_gap 14.0
+set south_band 18.0
+
+# Routing
+set signal_layers M2-M7
+set west_pin_layers {M4 M6}
+set east_pin_layers {M4 M6}
+set south_pin_layers {M5}
+
+# The NPU top runs its own buses over the block on a third of the M7 tracks:
+# 64 of every 192, in bands midway between the block's M7 supply straps.
+set m7_period_tracks 192
+set m7_reserved_tracks 64
+
+# Power grid
+# M7 to M9 repeat every 192 M7 tracks, so each period keeps the same share
+# of M7 for signals and for the top. The block's supply pins are its M9 straps.
+set supply_pitch 12.288
+set m7_strap_offset 1.0
+set m7_strap_width 0.544
+set m7_strap_spacing 1.0
+set m8_strap_width 1.6
+set m9_strap_width 1.6
+
+# Placement
+set place_density 0.72
