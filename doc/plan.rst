@@ -676,27 +676,30 @@ The outline is a rectangle of about 3:2, long side west to east, sized for
 macros' area counts toward the utilization.
 
 +-----------------------------+---------------------------------+---------------+
-| quantity                    | rule                            | planned value |
+| quantity                    | rule                            | value         |
 +=============================+=================================+===============+
-| standard-cell area          | synthesized cell area           | 10,000 um2    |
-| ``A_cells``                 |                                 | (estimate, to |
-|                             |                                 | be set by the |
-|                             |                                 | first         |
-|                             |                                 | synthesis)    |
+| standard-cell area          | synthesized cell area at        | 13,175 um2    |
+| ``A_cells``                 | ``LANES`` = 4 (first synthesis) |               |
 +-----------------------------+---------------------------------+---------------+
 | macro area                  | 11 x 16.72 x 42.0 + 4 x 8.36 x  | 8,848 um2     |
 |                             | 33.6                            |               |
 +-----------------------------+---------------------------------+---------------+
-| core area                   | (``A_cells`` + 8,848) / 0.63    | 29,918 um2    |
+| core area                   | (``A_cells`` + 8,848) / 0.63    | 34,957 um2    |
 +-----------------------------+---------------------------------+---------------+
-| width                       | sqrt(1.5 x core area)           | 211.8 um      |
+| width                       | sqrt(1.5 x core area), on the   | 228.96 um     |
+|                             | placement grid                  |               |
 +-----------------------------+---------------------------------+---------------+
-| height                      | width / 1.5, in whole 0.27 um   | 141.2 um      |
-|                             | rows                            | (523 rows)    |
+| height                      | width / 1.5, in whole 0.27 um   | 152.82 um     |
+|                             | rows                            | (566 rows)    |
++-----------------------------+---------------------------------+---------------+
+| die                         | core plus 1.08 um on each side  | 231.12 x      |
+|                             |                                 | 154.98 um     |
 +-----------------------------+---------------------------------+---------------+
 
-The planned values follow from the estimate and change with the synthesized
-area. The layout scripts compute the outline from that one figure.
+The first synthesis at four lanes gave 80,777 cells and 13,175 um2 of
+standard cells, so ``LANES`` stays 4 (two lanes gave 62,080 cells). The
+outline above is fixed from then on; the layout scripts hold it as one
+figure in the flow settings.
 
 Columns west to east
 --------------------

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Timing is setup at SS with
+5% OCV and the 27 ps uncertainty; before the clock tree the clock is ideal.
+Area is the standard-cell area reported by the stage (macros excluded).
+A record of each run that decided something is in this folder.
+
+======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
+run     commit     stage     WNS (ps)  TNS (ps)  hold   overflow DRC       area um2  record
+======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
+syn-1   (working)  synthesis -59 est.  n/a       n/a    n/a      n/a       13,175    `first_synthesis.rst`_
+syn-2   17420f4    synthesis +3 est.   n/a       n/a    n/a      n/a       13,362    `first_synthesis.rst`_
+place-1 17420f4    placement -4.5      -32.7     n/a    n/a      n/a       16,198    `first_placement.rst`_
+======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
+
+The synthesis estimates come from the synthesis tool's own layout estimate
+with ideal clocks; they are not timing of a layout.
+
+.. _first_synthesis.rst: first_synthesis.rst
+.. _first_placement.rst: first_placement.rst

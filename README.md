@@ -1,0 +1,84 @@
+# Leven-DWB
+
+Leven-DWB is the depthwise-convolution backward engine of the on-device-training
+NPU: 3x3 kernels, stride 1, one pixel of zero padding or a halo, BF16 operands
+and FP32 results. In input-gradient mode (dX) it convolves output gradients
+with the flipped kernels and streams the results out. In weight-gradient mode
+(dW) it correlates activations with output gradients into FP32 accumulator
+banks, which a drain job streams out. It is one flat block, `dwb`, in ASAP7 at
+1.1 GHz (909 ps at SS, 0.63 V, 100 C), with four lanes, about 82,000 synthesized
+cells and 15 SRAM macros, and it is placed four times at the NPU top.
+
+![dwb after placement](doc/images/dwb_placed.png)
+
+*Placed layout, run place-1 (commit `17420f4`): line-buffer and kernel banks
+in three columns at the west, accumulator banks two by two and the result banks
+to the east, the reserved M7 bands drawn over the block.*
+
+## Targets and results
+
+The design is **not signed off**. It has been synthesized and placed at full
+size; clock tree, routing and the full sign-off run have not been run yet.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock at SS | 909 ps | placement, ideal clock: WNS -4.5 ps, TNS -32.7 ps | place-1, `17420f4` |
+| accumulator forwarding loop at SS | reported separately | +39.3 ps worst bank (placement) | place-1, `17420f4` |
+| accumulator forwarding loop at FF | reported separately | not run yet | |
+| hold at SS and FF | 8 ps uncertainty | not run yet (needs the clock tree) | |
+| dX tile, 32x32x16, back to back | at most 4,400 cycles | see the bench status below | |
+| dW tile, 32x32x16, back to back | at most 4,400 cycles | see the bench status below | |
+| back-to-back accumulator updates | at least one | see the bench status below | |
+| standard cells | about 85,000 (ceiling 170,000) | 81,669 synthesized (LANES = 4) | syn-2, `17420f4` |
+| starting utilization | 63% | 63.5% (outline fixed from syn-1) | place-1, `17420f4` |
+| outline | about 3:2, long side west-east | core 228.96 x 152.82 um, die 231.12 x 154.98 um | syn-1 |
+| SLVT share | at most 25% of instances | 4.9% after placement | place-1, `17420f4` |
+| routing layers | signals M1 to M7, a third of M7 reserved | M7 blockages in place (64 of 192 tracks); not routed yet | place-1 |
+| static IR drop | at most 3% per rail | not run yet | |
+| DRC, LVS, equivalence | clean | not run yet | |
+
+The run names are those of [runs/README.rst](runs/README.rst).
+
+## What is closed and what is open
+
+Closed: the specification ([doc/plan.rst](doc/plan.rst),
+[doc/interface.rst](doc/interface.rst)), the bit-exact reference model, the
+full RTL, the testbench, the constraints for both modes, and the flow from
+synthesis through floorplan, power grid, scan flop swap and placement, with
+placed timing at SS within 5% of the period.
+
+Open: scan stitching, clock tree, routing, GDS, ECO, the full sign-off run, hold
+and fast-corner timing, power and IR drop, the hand-off views (LEF, Liberty,
+netlist, SPEF), and RTL freeze. The open sign-off items are listed in
+`signoff/pending`.
+
+## Using the repository
+
+| command | does |
+|---|---|
+| `make check` | the test command: model unit tests, sign-off of the lock, design rules and testbench, the flow to placement, the early sign-off on the placed DEF, and the floorplan check |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each from the saved result of the one before, redone when their inputs' content changes |
+| `make bench` | every testbench run in the simulator (`make bench-lanes2` runs a short smoke test at two lanes) |
+| `python3 -m pytest -q tests` | the reference model's unit tests |
+
+Build output goes to `build/`, which can be a link to a cache folder.
+
+Tools the project needs: the sign-off command `signoff`; the team's synthesis,
+layout, simulation and equivalence tools, with their versions and the step each
+one runs in [tools/README.rst](tools/README.rst); OpenROAD (pictures),
+Verilator, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and
+Python 3 with pytest.
+
+## Where things are
+
+| folder | holds |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the self-checking testbench and our own SRAM simulation models |
+| `model/`, `tests/` | the reference model, its unit tests and the shared cases |
+| `constraints/` | one SDC per mode (`func`, `shift`) |
+| `flow/`, `scripts/` | the layout scripts and the floorplan check |
+| `tools/` | everything that names the team's tools |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `doc/` | specification, interface, review table, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
