@@ -38,4 +38,4 @@ positive slack in every bank::
   bank 3: 45 S register bits, slack 63.9 ps
 
 Not run: hold, the fast corner, the clock tree and routing. Congestion was
-judged only from the picture, which shows no crowded region.
+not measured, since no global route has run yet.
