@@ -79,13 +79,66 @@ module dwb_stream_in (
 
   assign fifo_count_next = fifo_count + 2'(accept) - 2'(pop);
 
+  // Beats still owed by queued jobs
+  // tready rises only while a queued job expects more input than has been
+  // accepted. The count of a new entry is registered first and added two
+  // cycles after the push, which keeps the multiplier off the tready path.
+  logic [1:0]       queue_seen;
+  logic [1:0]       queue_counted;
+  logic [1:0][11:0] entry_beats;
+  logic [12:0]      beats_owed;
+  logic [12:0]      beats_added;
+  logic [12:0]      beats_owed_next;
+
+  for (genvar e = 0; e < 2; e++) begin : g_beats
+    logic [5:0]  rows;
+    logic [5:0]  width;
+    logic [5:0]  height;
+    logic [5:0]  gradient_width;
+    logic [11:0] activation_beats;
+    logic [11:0] gradient_beats;
+
+    assign height = 6'(queue_job[e].height_m1) + 6'd1;
+    assign gradient_width = 6'(queue_job[e].width_m1) + 6'd1;
+    assign rows = height + 6'(queue_job[e].halo_top) + 6'(queue_job[e].halo_bottom);
+    assign width = gradient_width + 6'(queue_job[e].halo_left) + 6'(queue_job[e].halo_right);
+    assign activation_beats = rows * width;
+    assign gradient_beats = height * gradient_width;
+
+    always_ff @(posedge clk) begin
+      case (queue_job[e].kind)
+        JOB_KERNEL_LOAD: entry_beats[e] <= 12'd9;
+        JOB_DX_TILE:     entry_beats[e] <= activation_beats;
+        JOB_DW_TILE:     entry_beats[e] <= activation_beats + gradient_beats;
+        default:         entry_beats[e] <= '0;
+      endcase
+    end
+  end
+
+  always_comb begin
+    beats_added = '0;
+    for (int e = 0; e < 2; e++) begin
+      if (queue_seen[e] && !queue_counted[e]) begin
+        beats_added = beats_added + 13'(entry_beats[e]);
+      end
+    end
+  end
+
+  assign beats_owed_next = beats_owed + beats_added - 13'(accept);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fifo_write_pointer <= 1'b0;
       fifo_read_pointer <= 1'b0;
       fifo_count <= '0;
       s_axis_tready <= 1'b0;
+      queue_seen <= '0;
+      queue_counted <= '0;
+      beats_owed <= '0;
     end else begin
+      queue_seen <= queue_valid;
+      queue_counted <= queue_seen & queue_valid;
+      beats_owed <= beats_owed_next;
       if (accept) begin
         fifo_write_pointer <= !fifo_write_pointer;
       end
@@ -93,7 +146,7 @@ module dwb_stream_in (
         fifo_read_pointer <= !fifo_read_pointer;
       end
       fifo_count <= fifo_count_next;
-      s_axis_tready <= fifo_count_next != 2'd2;
+      s_axis_tready <= fifo_count_next != 2'd2 && beats_owed_next != '0;
     end
   end
 
