@@ -408,7 +408,7 @@ module dwb #(
 
     // every lane leaves in step with lane 0
     if (l != 0) begin : g_check
-      assert property (@(posedge clk) disable iff (!core_reset_n)
+      assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
         lane_valid[l] == lane_valid[0] && lane_tag_out == 1'b0);
     end
   end
@@ -481,7 +481,7 @@ module dwb #(
       assign bank_value = lane_sum[b];
 
       // a lane feeds one bank, so the bank pair never shows
-      assert property (@(posedge clk) disable iff (!core_reset_n)
+      assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
         !(update_valid && exit_tag.bank_pair));
     end else begin : g_paired
       assign bank_update = update_valid && exit_tag.bank_pair == 1'(b / 2);

@@ -181,7 +181,7 @@ module dwb_lane #(
   );
 
   // results leave in issue order, a fixed time after the operands
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     out_valid == $past(dot_valid, dwb_pkg::LANE_DOT_LATENCY));
 
 endmodule

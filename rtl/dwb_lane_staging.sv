@@ -163,7 +163,7 @@ module dwb_lane_staging #(
   end
 
   // a window row never takes a shift and a preload word at once
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(dx_shift && dx_preload && dx_shift_set == dx_preload_set));
 
 endmodule

@@ -186,7 +186,7 @@ module dwb_line_buffer #(
 
   // at most one port per bank
   for (genvar b = 0; b < 8; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       $countones({read_bank_select[0][b], read_bank_select[1][b], read_bank_select[2][b], read_bank_select[3][b]}) <= 1);
   end
 

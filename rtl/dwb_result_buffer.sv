@@ -30,7 +30,7 @@ module dwb_result_buffer #(
     assign bank_address[1] = {2'b00, result_pixel, result_part[0]};
 
     // a half has two parts at four lanes
-    assert property (@(posedge clk) !(result_valid && result_part[1]));
+    assert property (@(posedge clk) !(result_valid === 1'b1 && result_part[1] === 1'b1));
     assign bank_write_data[0] = result_sum[63:0];
     assign bank_write_data[1] = result_sum[127:64];
     assign read_part = {bank_read_data[1], bank_read_data[0]};

@@ -273,9 +273,9 @@ module dwb_stream_out #(
   assign beat_sent = m_axis_tvalid && m_axis_tready;
 
   // pushes never meet, and the credits keep the FIFO from overflowing
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(drain_push && first_push) && !(drain_push && second_pending) && !(first_push && second_pending));
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(store && count == (POINTER_WIDTH+1)'(DEPTH) && !pop));
 
 endmodule
