@@ -58,7 +58,17 @@
  ],
  "bench": {
   "top": "dwb_tb",
-  "files": [],
+  "files": [
+   "tb/dwb_tb_pkg.sv",
+   "tb/dwb_tb_scoreboard_pkg.sv",
+   "tb/dwb_tb_if.sv",
+   "tb/dwb_tb_apb_pkg.sv",
+   "tb/dwb_tb_source_pkg.sv",
+   "tb/dwb_tb_sink_pkg.sv",
+   "tb/dwb_tb_knobs_pkg.sv",
+   "tb/dwb_tb_env_pkg.sv",
+   "tb/dwb_tb.sv"
+  ],
   "inc": [],
   "data": [
    "tests/cases"
@@ -77,7 +87,8 @@
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=model_cases"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "model/jobs.py",
