@@ -857,6 +857,12 @@ package dwb_tb_env_pkg;
       end
       $display("FIGURE dw_tile_cycles %0d", (total + 1) / 3);
       $display("FIGURE acc_back_to_back %0d", distance_count[1]);
+
+      // Band, group, block and tile changes cost no cycle, so back-to-back
+      // dW tiles follow each other at exactly their issue cycles.
+      if ((total + 1) / 3 != longint'(11 * 11 * 9 * 16 / lane_count))
+        fail($sformatf("dW tile period %0d differs from the %0d issue cycles of a 32x32 tile",
+                       (total + 1) / 3, 11 * 11 * 9 * 16 / lane_count));
       print_distances();
     endtask
 
