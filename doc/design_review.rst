@@ -5,8 +5,10 @@ Leven-DWB design review
 Before design work the architecture was checked by engineers who had no part
 in it, each fault with a concrete case worked step by step. Rows 1 to 10 are
 those faults, and rows 11 to 13 were found while the design was detailed.
-The design described in Leven-DWB specification carries every fix. Status
-is "planned" where the covering test or run has not been run yet.
+The design described in Leven-DWB specification carries every fix. The status
+column gives the state at the testbench's first landing: a run named there
+passed on the RTL of that commit, and "planned" means the covering test or
+run has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ is "planned" where the covering test or run has not been run yet.
        only when the bank's previous valid update had the same address.
      - forwarding run (distances 1 to 6, with and without bubbles), and
        the workload run's count of each distance
-     - planned
+     - run passes; bubbles inside a run are not forced (open)
    * - 2
      - Chaining compared word addresses only. With W = 28 a run ends on tap 0
        of channel l and the next group starts on tap 0 of channel l+4, the
@@ -40,7 +42,7 @@ is "planned" where the covering test or run has not been run yet.
      - An address is a word and a half. The halves never chain into each
        other.
      - dw_shapes run (W of 28, 4 and 10, every group change)
-     - planned
+     - run passes
    * - 3
      - The carry-propagate add was 40 bits wide. Nine products of BF16
        0x3FFF x 0x3FFF at one exponent sum to about 1.12 x 2^39 and wrapped
@@ -49,7 +51,7 @@ is "planned" where the covering test or run has not been run yet.
      - The tree, the adder and the leading-zero count are 41 bits wide.
      - specials run (all-0x3FFF and all-0x3FF8 windows of both signs, both
        modes)
-     - planned
+     - run passes
    * - 4
      - Every tile edge was padded with zeros. A 64x64 map cut into four
        tiles lost dY[32][x] from dX[31][x] and every dW term across a tile
@@ -59,7 +61,7 @@ is "planned" where the covering test or run has not been run yet.
        the input stream, at most 32 pixels to a row.
      - halo_map run (40x40 map in halo tiles, both modes, against the model
        of the whole map)
-     - planned
+     - run passes
    * - 5
      - Ports took transfers during reset. ``s_axis_tready`` was still 1 at
        the first edge of a core reset, a doorbell could complete in the
@@ -73,7 +75,7 @@ is "planned" where the covering test or run has not been run yet.
        state is cleared by reset, drain and clear.
      - reset run, and gate-level simulation in sign-off from random and
        all-ones starts
-     - planned
+     - reset run passes; gate-level not run
    * - 6
      - Used as an output queue, the two single-port result banks had two
        accesses a cycle for four needed, so each one-cycle stall of
@@ -86,7 +88,7 @@ is "planned" where the covering test or run has not been run yet.
        in flight, and issue runs on its credits.
      - workload run (figures), and backpressure run (random stalls in dX and in
        a clearing drain)
-     - planned
+     - both runs pass
    * - 7
      - Issue did not wait for the kernels. A dX tile with W = 4 issued group
        1 before its kernel words had been read from the single-port kernel
@@ -95,7 +97,7 @@ is "planned" where the covering test or run has not been run yet.
      - The lanes hold all 16 channels' kernels of the tile, and issue waits
        until they are loaded.
      - small_tiles run (W of 1 to 4, slot change between back-to-back tiles)
-     - planned
+     - run passes
    * - 8
      - With the macro columns flush with the west edge, about 12 um of edge
        was left for 259 pins that need about 25 um at two M4 tracks each.
@@ -104,7 +106,7 @@ is "planned" where the covering test or run has not been run yet.
        spread over the whole edge on M4 and M6.
      - floorplan check script in CI (pin sides and layers), and the picture
        of the first placement
-     - planned
+     - check passes on place-1
    * - 9
      - Four accumulator banks stacked at the lanes' pitch take 134.4 of
        141 um, which leaves no room for the sequencer, the APB side and the
@@ -113,7 +115,7 @@ is "planned" where the covering test or run has not been run yet.
      - The banks stand two by two, and a south band at least 18 um high
        holds the control logic.
      - first placement (utilization and congestion of the south band)
-     - planned
+     - place-1 legal; congestion not measured
    * - 10
      - Static IR drop was fed along every M9 strap, which reads a fraction
        of a percent and proves little, and the macros' estimated power was
@@ -141,7 +143,7 @@ is "planned" where the covering test or run has not been run yet.
      - The reset synchronizer synchronizes assertion as well, so ready falls
        on a clock edge.
      - reset run, and the crossing check in sign-off
-     - planned
+     - reset run passes; crossing check not run
    * - 13
      - A doorbell to a full queue held the APB bus until an entry freed. If
        software must still start the stream of a queued job, no entry ever
@@ -150,4 +152,4 @@ is "planned" where the covering test or run has not been run yet.
      - The doorbell is answered at once, refused with pslverr when the queue
        is full.
      - errors run
-     - planned
+     - run passes
