@@ -12,6 +12,7 @@ run     commit     stage     WNS (ps)  TNS (ps)  hold   overflow DRC       area 
 syn-1   (working)  synthesis -59 est.  n/a       n/a    n/a      n/a       13,175    `first_synthesis.rst`_
 syn-2   17420f4    synthesis +3 est.   n/a       n/a    n/a      n/a       13,362    `first_synthesis.rst`_
 place-1 17420f4    placement -4.5      -32.7     n/a    n/a      n/a       16,198    `first_placement.rst`_
+place-2 0733ec2    placement +3.5      0         n/a    n/a      n/a       16,267    (table only)
 ======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -19,3 +20,10 @@ with ideal clocks; they are not timing of a layout.
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _first_placement.rst: first_placement.rst
+
+place-2 is the same flow on the RTL after the testbench's fixes (82,493
+synthesized cells, 63.7% at the start, forwarding loop +54.8 ps in its worst
+bank); it is the CI run of that commit. The mutant runs are recorded in
+`first_mutants.rst`_.
+
+.. _first_mutants.rst: first_mutants.rst

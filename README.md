@@ -26,9 +26,11 @@ size; clock tree, routing and the full sign-off run have not been run yet.
 | accumulator forwarding loop at SS | reported separately | +39.3 ps worst bank (placement) | place-1, `17420f4` |
 | accumulator forwarding loop at FF | reported separately | not run yet | |
 | hold at SS and FF | 8 ps uncertainty | not run yet (needs the clock tree) | |
-| dX tile, 32x32x16, back to back | at most 4,400 cycles | see the bench status below | |
-| dW tile, 32x32x16, back to back | at most 4,400 cycles | see the bench status below | |
-| back-to-back accumulator updates | at least one | see the bench status below | |
+| dX tile, 32x32x16, back to back | at most 4,400 cycles | 4,133 cycles | testbench workload, `0733ec2` |
+| dW tile, 32x32x16, back to back | at most 4,400 cycles | 4,356 cycles (exactly the issue cycles) | testbench workload, `0733ec2` |
+| back-to-back accumulator updates | at least one | 7,040 in four tiles, at one per cycle with no stall | testbench workload, `0733ec2` |
+| testbench | every run passes | 12 of 12 runs pass in both simulators (under 12 s of CPU in Verilator) | `0733ec2` |
+| mutants | 26 of 30, 14 of 20 in control | passed; 2 control survivors listed below | sign-off mutants, `0733ec2` |
 | standard cells | about 85,000 (ceiling 170,000) | 81,669 synthesized (LANES = 4) | syn-2, `17420f4` |
 | starting utilization | 63% | 63.5% (outline fixed from syn-1) | place-1, `17420f4` |
 | outline | about 3:2, long side west-east | core 228.96 x 152.82 um, die 231.12 x 154.98 um | syn-1 |
@@ -49,8 +51,23 @@ placed timing at SS within 5% of the period.
 
 Open: scan stitching, clock tree, routing, GDS, ECO, the full sign-off run, hold
 and fast-corner timing, power and IR drop, the hand-off views (LEF, Liberty,
-netlist, SPEF), and RTL freeze. The open sign-off items are listed in
-`signoff/pending`.
+netlist, SPEF), coverage and RTL freeze. No full sign-off run has been made, so
+nothing beyond the RTL checks, the mutants and the early check on the placed
+design is judged yet.
+
+Known weaknesses of the verification, kept as listed misses:
+
+- The testbench cannot force bubbles inside a dW run from the ports, because
+  the sequencer waits for whole rows; same-address accumulator updates at
+  distances 2, 4 and 6 never occur in its runs. The accumulator's handling of
+  them rests on the specification's rule and on the reference model, not on a
+  test of the RTL.
+- Two control mutants survive (clock-gate enables of the accumulator's A1
+  registers and of the APB read-data register held always on). Each only
+  clocks registers whose new values nothing reads, so they change power and no
+  port; no test at the ports can tell them apart.
+- The RTL assertions hold only after the first reset; the testbench asserts
+  both resets from time zero.
 
 ## Using the repository
 
