@@ -24,8 +24,8 @@ step() {
 # Reference model
 step model python3 -m pytest -q tests
 
-# Specification's limits, design rules, testbench and mutants on the RTL
-step signoff-rtl signoff run signoff/dwb.toml --only lock,design,bench,mutants --out build/signoff/rtl
+# Specification's limits, design rules, testbench, coverage and mutants on the RTL
+step signoff-rtl signoff run signoff/dwb.toml --only lock,design,bench,coverage,mutants --out build/signoff/rtl
 
 # Full-size flow through placement
 step place make place
