@@ -12,16 +12,34 @@ FLOW_SETUP := flow/settings.tcl flow/setup.tcl
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+SCAN_DIR := $(BUILD)/scan
+CTS_DIR := $(BUILD)/cts
+GROUTE_DIR := $(BUILD)/groute
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+ECO_DIR := $(BUILD)/eco
 
 SYNTH_NETLIST := $(SYNTH_DIR)/dwb.v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/dwb.odb
 PLACE_DB := $(PLACE_DIR)/dwb.odb
+SCAN_DB := $(SCAN_DIR)/dwb.odb
+CTS_DB := $(CTS_DIR)/dwb.odb
+GROUTE_DB := $(GROUTE_DIR)/dwb.odb
+ROUTE_DB := $(ROUTE_DIR)/dwb.odb
+FINAL_DB := $(FINAL_DIR)/dwb.odb
+ECO_DB := $(ECO_DIR)/dwb.odb
 
-.PHONY: synth floorplan place clean FORCE
+.PHONY: synth floorplan place scan cts groute route final eco clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
+scan: $(SCAN_DB)
+cts: $(CTS_DB)
+groute: $(GROUTE_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+eco: $(ECO_DB)
 
 # Stage keys
 # A key holds the hashes of a stage's inputs and settings, and is rewritten
@@ -41,6 +59,24 @@ $(BUILD)/keys/floorplan: $(SYNTH_NETLIST) FORCE
 
 $(BUILD)/keys/place: $(FLOORPLAN_DB) FORCE
 	$(call write_key,$(FLOORPLAN_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/place.tcl flow/report.tcl flow/picture.tcl tools/flow.mk,)
+
+$(BUILD)/keys/scan: $(PLACE_DB) FORCE
+	$(call write_key,$(PLACE_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/scan.tcl flow/scan_stitch.tcl flow/scan_record.tcl tools/flow.mk,)
+
+$(BUILD)/keys/cts: $(SCAN_DB) FORCE
+	$(call write_key,$(SCAN_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/cts.tcl flow/clock_report.tcl flow/report.tcl tools/flow.mk,)
+
+$(BUILD)/keys/groute: $(CTS_DB) FORCE
+	$(call write_key,$(CTS_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/global_route.tcl flow/report.tcl tools/flow.mk,)
+
+$(BUILD)/keys/route: $(GROUTE_DB) FORCE
+	$(call write_key,$(GROUTE_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/route.tcl flow/parasitics.tcl flow/report.tcl tools/flow.mk,)
+
+$(BUILD)/keys/final: $(ROUTE_DB) FORCE
+	$(call write_key,$(ROUTE_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/finish.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py flow/route_picture.tcl tools/flow.mk,)
+
+$(BUILD)/keys/eco: $(FINAL_DB) FORCE
+	$(call write_key,$(FINAL_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/eco.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py tools/flow.mk,)
 
 FORCE:
 

@@ -204,6 +204,18 @@ for {set x $first} {$x < [$die xMax]} {set x [expr {$x + $period}]} {
 }
 puts [format "M7 reserved for the top: %d of %d tracks" $reserved [expr {[$die xMax] / $track_pitch}]]
 
+# M4 over the register-file macros
+# Their LEF leaves M4 open in a strip 76 nm wide between the pin column and
+# the obstruction, where the macro's own supply rails start, and the router
+# then reaches the pins by vias in that strip, against the rails. Covered on
+# M4 as a whole, as the single-port macro's LEF covers itself, they are
+# reached from the west only.
+set m4 [[$block getTech] findLayer M4]
+foreach inst $accumulators {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # Scan flops
 source [file dirname [info script]]/scan_swap.tcl
 global_connect

@@ -52,3 +52,33 @@ set m9_strap_width 1.6
 
 # Placement
 set place_density 0.72
+
+# Scan
+# Chains run west to east and back over bands of this height.
+set scan_band_height 5.4
+
+# Clock trees
+# LVT buffers keep the insertion delay short, which the port budgets pay for.
+# Skew at the port registers must stay within 5% of the period of the mean.
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew 30
+set cts_max_sink_slew 70
+set cts_macro_buffer BUFx8_ASAP7_75t_L
+
+# Timing repair, in ps
+set setup_margin 5
+set hold_margin 10
+
+# Global routing capacity held back for the detailed router, by layer
+# A quarter is kept on the layers that reach the pins. Over the macro
+# columns M6 is the only horizontal layer left, and all the traffic from
+# the west edge crosses there, so M6 and M7 keep a tenth.
+set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
+
+# Fill
+# Each threshold voltage has its own implant layer, so each needs its fillers.
+set fill_cells {}
+foreach vt $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

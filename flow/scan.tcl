@@ -1,0 +1,36 @@
+# Scan chains of dwb, from the placement's database
+#   in the environment: STAGE_INPUT (placed .odb), SDC, STAGE_OUTPUT (folder)
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan_record.tcl
+set out_dir $::env(STAGE_OUTPUT)
+
+set_routing_layers -signal $signal_layers
+
+source [file dirname [info script]]/scan_stitch.tcl
+
+# scan_en and test_mode are held by case analysis in this mode, which would
+# leave their nets, and scan_out, out of port buffering and repair, though
+# they switch in shift mode. They are set free for both and held again
+# afterwards.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(SDC)
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db $out_dir/dwb.odb
+write_def $out_dir/dwb.def
+write_scan_chains $out_dir/scan_chains.txt
+
+foreach port {scan_en test_mode} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    puts "$port drives [llength [$net getITerms]] pins"
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_design_area
