@@ -3,6 +3,7 @@ Runs
 
 Each row is one run of the flow at full size. Timing is setup at SS with
 5% OCV and the 27 ps uncertainty; before the clock tree the clock is ideal.
+Hold is the worst of SS and FF in the functional mode.
 Area is the standard-cell area reported by the stage (macros excluded).
 A record of each run that decided something is in this folder.
 
@@ -13,6 +14,7 @@ syn-1   (working)  synthesis -59 est.  n/a       n/a    n/a      n/a       13,17
 syn-2   17420f4    synthesis +3 est.   n/a       n/a    n/a      n/a       13,362    `first_synthesis.rst`_
 place-1 17420f4    placement -4.5      -32.7     n/a    n/a      n/a       16,198    `first_placement.rst`_
 place-2 0733ec2    placement +3.5      0         n/a    n/a      n/a       16,267    (table only)
+route-1 cf547b7    ECO       +17.0     0         +4.9   0        32        18,065    `first_route.rst`_
 ======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -27,3 +29,4 @@ bank); it is the CI run of that commit. The mutant runs are recorded in
 `first_mutants.rst`_.
 
 .. _first_mutants.rst: first_mutants.rst
+.. _first_route.rst: first_route.rst

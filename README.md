@@ -9,33 +9,35 @@ banks, which a drain job streams out. It is one flat block, `dwb`, in ASAP7 at
 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with four lanes, about 82,000 synthesized
 cells and 15 SRAM macros, and it is placed four times at the NPU top.
 
-![dwb after placement](doc/images/dwb_placed.png)
+![dwb after routing](doc/images/dwb_routed.png)
 
-*Placed layout, run place-1 (commit `17420f4`): line-buffer and kernel banks
-in three columns at the west, accumulator banks two by two and the result banks
-to the east, the reserved M7 bands drawn over the block.*
+*Routed layout, run route-1 (commit `cf547b7`): line-buffer and kernel banks in
+three columns at the west, the accumulator banks two by two and the result
+banks to the east, the supply straps drawn over the block.*
 
 ## Targets and results
 
-The design is **not signed off**. It has been synthesized and placed at full
-size; clock tree, routing and the full sign-off run have not been run yet.
+The design is **not signed off**. It runs from RTL to a routed, extracted
+layout and GDS at full size; the router still leaves 32 markers and a whole
+sign-off run has not passed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 909 ps | placement, ideal clock: WNS -4.5 ps, TNS -32.7 ps | place-1, `17420f4` |
-| accumulator forwarding loop at SS | reported separately | +39.3 ps worst bank (placement) | place-1, `17420f4` |
-| accumulator forwarding loop at FF | reported separately | not run yet | |
-| hold at SS and FF | 8 ps uncertainty | not run yet (needs the clock tree) | |
+| core clock at SS | 909 ps | +17.0 ps setup after routing and extraction (flow's timing) | route-1, `cf547b7` |
+| accumulator forwarding loop at SS | reported separately | +54.5 ps worst bank, extracted | route-1, `cf547b7` |
+| accumulator forwarding loop at FF | reported separately | not reported yet | |
+| hold at SS and FF | 8 ps uncertainty | func +4.9 ps (flow's timing); shift mode missed by up to 51 ps in sign-off | route-1, `cf547b7` |
+| clock skew and latency | port registers within 5% or 30 ps of the mean | 8.6 ps from the mean at SS, 354 ps mean insertion | route-1, `cf547b7` |
 | dX tile, 32x32x16, back to back | at most 4,400 cycles | 4,133 cycles | testbench workload, `0733ec2` |
 | dW tile, 32x32x16, back to back | at most 4,400 cycles | 4,356 cycles (exactly the issue cycles) | testbench workload, `0733ec2` |
 | back-to-back accumulator updates | at least one | 7,040 in four tiles, at one per cycle with no stall | testbench workload, `0733ec2` |
 | testbench | every run passes | 12 of 12 runs pass in both simulators (under 12 s of CPU in Verilator) | `0733ec2` |
 | mutants | 26 of 30, 14 of 20 in control | passed; 2 control survivors listed below | sign-off mutants, `0733ec2` |
-| standard cells | about 85,000 (ceiling 170,000) | 81,669 synthesized (LANES = 4) | syn-2, `17420f4` |
-| starting utilization | 63% | 63.5% (outline fixed from syn-1) | place-1, `17420f4` |
+| standard cells | about 85,000 (ceiling 170,000) | 82,493 synthesized (LANES = 4); 118,941 after routing | place-2 `0733ec2`, route-1 |
+| starting utilization | 63% | 63.7% (outline fixed from syn-1); 77% after routing | place-2, route-1 |
 | outline | about 3:2, long side west-east | core 228.96 x 152.82 um, die 231.12 x 154.98 um | syn-1 |
-| SLVT share | at most 25% of instances | 4.9% after placement | place-1, `17420f4` |
-| routing layers | signals M1 to M7, a third of M7 reserved | M7 blockages in place (64 of 192 tracks); not routed yet | place-1 |
+| SLVT share | at most 25% of instances | 5.7% after routing | route-1, `cf547b7` |
+| routing layers | signals M1 to M7, a third of M7 reserved | M7 blocked on 64 of every 192 tracks; global route 0 overflow; 32 router markers at the register-file pins | route-1, `cf547b7` |
 | static IR drop | at most 3% per rail | not run yet | |
 | DRC, LVS, equivalence | clean | not run yet | |
 
@@ -45,15 +47,14 @@ The run names are those of [runs/README.rst](runs/README.rst).
 
 Closed: the specification ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the bit-exact reference model, the
-full RTL, the testbench, the constraints for both modes, and the flow from
-synthesis through floorplan, power grid, scan flop swap and placement, with
-placed timing at SS within 5% of the period.
+full RTL, the testbench (all twelve runs, coverage and mutants pass in
+sign-off), the constraints for both modes, and the flow from synthesis through
+floorplan, power grid, scan, placement, clock tree and routing to GDS.
 
-Open: scan stitching, clock tree, routing, GDS, ECO, the full sign-off run, hold
-and fast-corner timing, power and IR drop, the hand-off views (LEF, Liberty,
-netlist, SPEF), coverage and RTL freeze. No full sign-off run has been made, so
-nothing beyond the RTL checks, the mutants and the early check on the placed
-design is judged yet.
+Open: the 32 router markers, shift-mode hold at the scan inputs, slew on the
+scan enable, the whole sign-off run, power and IR drop, DRC and LVS, the
+project's scan shift simulation, the hand-off views (LEF, Liberty, netlist,
+SPEF) and RTL freeze.
 
 Known weaknesses of the verification, kept as listed misses:
 
