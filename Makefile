@@ -7,6 +7,9 @@ BUILD ?= build/$(DESIGN)
 
 RTL_FILES := rtl/dwb_pkg.sv $(filter-out rtl/dwb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/dwb_func.sdc
+SHIFT_SDC := constraints/dwb_shift.sdc
+FLOW_SDC := constraints/dwb_flow.sdc
+LAYOUT_SDC := $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SDC)
 FLOW_SETUP := flow/settings.tcl flow/setup.tcl
 
 SYNTH_DIR := $(BUILD)/synth
@@ -55,28 +58,28 @@ $(BUILD)/keys/synth: FORCE
 	$(call write_key,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk,LANES=$(LANES))
 
 $(BUILD)/keys/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call write_key,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk,)
+	$(call write_key,$(SYNTH_NETLIST) $(LAYOUT_SDC) $(FLOW_SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk,)
 
 $(BUILD)/keys/place: $(FLOORPLAN_DB) FORCE
-	$(call write_key,$(FLOORPLAN_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/place.tcl flow/report.tcl flow/picture.tcl tools/flow.mk,)
+	$(call write_key,$(FLOORPLAN_DB) $(LAYOUT_SDC) $(FLOW_SETUP) flow/place.tcl flow/report.tcl flow/picture.tcl tools/flow.mk,)
 
 $(BUILD)/keys/scan: $(PLACE_DB) FORCE
-	$(call write_key,$(PLACE_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/scan.tcl flow/scan_stitch.tcl flow/scan_record.tcl tools/flow.mk,)
+	$(call write_key,$(PLACE_DB) $(LAYOUT_SDC) $(FLOW_SETUP) flow/scan.tcl flow/scan_stitch.tcl flow/scan_record.tcl tools/flow.mk,)
 
 $(BUILD)/keys/cts: $(SCAN_DB) FORCE
-	$(call write_key,$(SCAN_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/cts.tcl flow/clock_report.tcl flow/report.tcl tools/flow.mk,)
+	$(call write_key,$(SCAN_DB) $(LAYOUT_SDC) $(FLOW_SETUP) flow/cts.tcl flow/clock_report.tcl flow/report.tcl flow/shift_report.tcl tools/flow.mk,)
 
 $(BUILD)/keys/groute: $(CTS_DB) FORCE
-	$(call write_key,$(CTS_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/global_route.tcl flow/report.tcl tools/flow.mk,)
+	$(call write_key,$(CTS_DB) $(LAYOUT_SDC) $(FLOW_SETUP) flow/global_route.tcl flow/report.tcl flow/clock_report.tcl flow/shift_report.tcl tools/flow.mk,)
 
 $(BUILD)/keys/route: $(GROUTE_DB) FORCE
-	$(call write_key,$(GROUTE_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/route.tcl flow/parasitics.tcl flow/report.tcl tools/flow.mk,)
+	$(call write_key,$(GROUTE_DB) $(LAYOUT_SDC) $(FLOW_SETUP) flow/route.tcl flow/parasitics.tcl flow/report.tcl flow/clock_report.tcl flow/shift_report.tcl tools/flow.mk,)
 
 $(BUILD)/keys/final: $(ROUTE_DB) FORCE
-	$(call write_key,$(ROUTE_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/finish.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py flow/route_picture.tcl tools/flow.mk,)
+	$(call write_key,$(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_SETUP) flow/finish.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py flow/route_picture.tcl flow/shift_report.tcl tools/flow.mk,)
 
 $(BUILD)/keys/eco: $(FINAL_DB) FORCE
-	$(call write_key,$(FINAL_DB) $(FUNC_SDC) $(FLOW_SETUP) flow/eco.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py tools/flow.mk,)
+	$(call write_key,$(FINAL_DB) $(LAYOUT_SDC) $(FLOW_SETUP) flow/eco.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py flow/shift_report.tcl tools/flow.mk,)
 
 FORCE:
 

@@ -110,11 +110,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# Repair: slew and fanout with the scan nets free, then setup at SS and
-# hold at SS and FF with a margin
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Repair: slew and fanout, then setup at SS and hold at SS and FF with a
+# margin, shift paths included
 repair_design
-read_sdc $::env(SDC)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -131,3 +129,6 @@ report_tns -min -digits 1 >> $out_dir/reports/hold.rpt
 foreach corner {ss ff} {
     report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack -format end -digits 1 >> $out_dir/reports/hold.rpt
 }
+
+# Shift mode last, since its constraints replace the layout's
+source [file dirname [info script]]/shift_report.tcl

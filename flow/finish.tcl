@@ -28,3 +28,6 @@ report_tns -min -digits 1 >> $out_dir/reports/hold.rpt
 foreach corner {ss ff} {
     report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack -format end -digits 1 >> $out_dir/reports/hold.rpt
 }
+
+# Shift mode last, since its constraints replace the layout's
+source [file dirname [info script]]/shift_report.tcl

@@ -84,13 +84,22 @@ foreach inst $result_buffer {
 
 # Accumulator banks, two by two at the lanes' east end, pins west toward
 # their lanes: bank a in column a mod 2 and row a div 2
+# Their pins stand on every third M4 track, so the router changes track on
+# M5 right in front of them. The west edge goes on an M5 track: a via on
+# the last track before it then keeps 25 nm from the macro, over the 24 nm
+# end-of-line spacing of M4, where half a pitch off it kept only 1 nm, and a
+# via on the edge itself lands on the pin.
+set m5_offset 0.012
+set m5_pitch 0.048
 set accumulator_top [expr {$lane_band_middle + $accumulator_height + $stack_gap / 2}]
 set index 0
 foreach inst $accumulators {
     set column [expr {$index % 2}]
     set row [expr {$index / 2}]
     set x [expr {$result_x - (2 - $column) * ($channel + $accumulator_width)}]
-    put_macro $inst $x [expr {$accumulator_top - ($row + 1) * $accumulator_height - $row * $stack_gap}] R0
+    set x [format %.3f [expr {$m5_offset + [snap [expr {$x - $m5_offset}] $m5_pitch]}]]
+    set y [expr {$accumulator_top - ($row + 1) * $accumulator_height - $row * $stack_gap}]
+    place_macro -macro_name [$inst getName] -location [list $x [snap $y 0.048]] -orientation R0 -exact
     incr index
 }
 

@@ -19,9 +19,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-read_sdc $::env(SDC)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -40,3 +38,6 @@ report_tns -min -digits 1 >> $out_dir/reports/hold.rpt
 foreach corner {ss ff} {
     report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack -format end -digits 1 >> $out_dir/reports/hold.rpt
 }
+
+# Shift mode last, since its constraints replace the layout's
+source [file dirname [info script]]/shift_report.tcl

@@ -1,4 +1,5 @@
-# Reports of a placed dwb: setup at SS, the accumulator loop, area and cells
+# Reports of a placed dwb: setup at SS, the accumulator loop at SS and FF,
+# electrical limits, area and cells
 
 set reports $out_dir/reports
 file mkdir $reports
@@ -10,21 +11,27 @@ report_tns -max -digits 1 >> $reports/setup_ss.rpt
 report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -format end >> $reports/setup_ss.rpt
 report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $reports/worst_paths_ss.rpt
 
-# Accumulator forwarding loop: the S register of each bank back to itself
-set loop_report [open $reports/forwarding_loop_ss.rpt w]
-for {set bank 0} {$bank < 4} {incr bank} {
-    set registers [get_cells -quiet -filter "ref_name =~ SDF*" "g_accumulator\\\[$bank\\\].u_accumulator.u_add.sum_*"]
-    if {![llength $registers]} {
-        close $loop_report
-        error "no S register found in accumulator $bank"
+# Accumulator forwarding loop: the S register of each bank back to itself,
+# at SS and at FF
+foreach corner {ss ff} {
+    set loop_report [open $reports/forwarding_loop_$corner.rpt w]
+    for {set bank 0} {$bank < 4} {incr bank} {
+        set registers [get_cells -quiet -filter "ref_name =~ SDF*" "g_accumulator\\\[$bank\\\].u_accumulator.u_add.sum_*"]
+        if {![llength $registers]} {
+            close $loop_report
+            error "no S register found in accumulator $bank"
+        }
+        set path [lindex [find_timing_paths -from $registers -to $registers -path_delay max -corner $corner] 0]
+        puts $loop_report [format "bank %d: %d S register bits, slack %.1f ps, from %s to %s" $bank [llength $registers] \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
-    set path [lindex [find_timing_paths -from $registers -to $registers -path_delay max -corner ss] 0]
-    puts $loop_report [format "bank %d: %d S register bits, slack %.1f ps, from %s to %s" $bank [llength $registers] \
-        [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    close $loop_report
+    set registers [get_cells -filter "ref_name =~ SDF*" "g_accumulator\\\[*\\\].u_accumulator.u_add.sum_*"]
+    report_checks -path_delay max -corner $corner -from $registers -to $registers -digits 1 >> $reports/forwarding_loop_$corner.rpt
 }
-close $loop_report
-set registers [get_cells -filter "ref_name =~ SDF*" "g_accumulator\\\[*\\\].u_accumulator.u_add.sum_*"]
-report_checks -path_delay max -corner ss -from $registers -to $registers -digits 1 >> $reports/forwarding_loop_ss.rpt
+
+# Slew, capacitance and fanout at SS
+report_check_types -max_slew -max_capacitance -max_fanout -corner ss -violators -digits 1 > $reports/electrical_ss.rpt
 
 # Area and utilization
 report_design_area > $reports/area.rpt

@@ -9,15 +9,10 @@ set_routing_layers -signal $signal_layers
 
 source [file dirname [info script]]/scan_stitch.tcl
 
-# scan_en and test_mode are held by case analysis in this mode, which would
-# leave their nets, and scan_out, out of port buffering and repair, though
-# they switch in shift mode. They are set free for both and held again
-# afterwards.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Port buffers, the new scan ports' too
 buffer_ports
 estimate_parasitics -placement
 repair_design
-read_sdc $::env(SDC)
 
 detailed_placement
 check_placement
