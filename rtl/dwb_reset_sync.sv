@@ -17,6 +17,23 @@ module dwb_reset_sync (
   end
 
   // Scan drives the reset straight from the port
-  assign reset_n = test_mode ? reset_in_n : second_stage;
+  // The bypass is built from kit cells so that synthesis keeps it as one
+  // select, where test_mode = 0 cuts the raw reset off the domain. Merged
+  // into other gates, the raw reset reached every register in the timing
+  // and crossing checks.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_select (
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (test_mode_n),
+    .B2 (second_stage),
+    .Y  (reset_n)
+  );
 
 endmodule

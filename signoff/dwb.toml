@@ -2,10 +2,14 @@
 include = "signoff/dwb.limits.toml"
 design = "design.json"
 
+# Build folder of the layout (signoff run ... -D build=build/other)
+[vars]
+build = "build/dwb"
+
 [files]
-synth = "build/dwb/synth/dwb.v"
-def = "build/dwb/final/dwb.def"
-gds = "build/dwb/final/dwb.gds"
+synth = "$build/synth/dwb.v"
+def = "$build/final/dwb.def"
+gds = "$build/final/dwb.gds"
 
 # Modes
 [[mode]]
@@ -47,3 +51,38 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, sampled by two flops in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_cdc.u_apb.command_request", "u_cmd_cdc.u_apb.status_acknowledge", "u_cmd_cdc.u_core.command_acknowledge", "u_cmd_cdc.u_core.queue_free_gray", "u_cmd_cdc.u_core.status_request"]
+reason = "four-phase request and acknowledge of the command and status transfers, and the Gray-coded free entries"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cmd_cdc.u_core.core_active"]
+reason = "the core's reset state, synchronized into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_cdc.u_apb.command_descriptor"]
+to = ["u_cmd_cdc.u_core.job_descriptor"]
+reason = "held while the command request is high; captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_cdc.u_core.command_refused_full"]
+to = ["u_cmd_cdc.u_apb.doorbell_refused_full"]
+reason = "held with the command acknowledge; read on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_cdc.u_core.status_jobs", "u_cmd_cdc.u_core.status_tlast_error", "u_cmd_cdc.u_core.status_cycles"]
+to = ["u_cmd_cdc.u_apb.report_jobs", "u_cmd_cdc.u_apb.report_tlast_error", "u_cmd_cdc.u_apb.report_cycles"]
+reason = "status held while the status request is high; captured on the synchronized request"

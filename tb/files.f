@@ -30,3 +30,5 @@ rtl/dwb_transpose.sv
 tb/models/fakeram_256x64.sv
 tb/models/fakeregfile_128x64.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/INVx1_ASAP7_75t_R.sv
+tb/models/AO22x1_ASAP7_75t_R.sv
