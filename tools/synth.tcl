@@ -40,11 +40,20 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Reset synchronizers keep their ports, so that the test-mode bypass stays
+# one cell at the border and test_mode = 0 cuts the raw reset off the logic.
+# Merged into the reset gates of the registers, the raw reset would reach
+# every register in the crossing and timing checks.
+set_keep_hierarchy -ports dwb_reset_sync
+
 read_rtl -top dwb -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Instantiated clock gates stay, also those held open
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
+
+# The reset synchronizers' bypass select, as instantiated
+set_dont_touch [get_cells -hierarchical *u_bypass_*]
 
 synthesize -stages $out_dir/stages
 
