@@ -14,6 +14,19 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# Every input port keeps its buffer. Timing repair would otherwise take the
+# buffer off a port with a short budget (m_axis_tready feeds the output
+# credits), which leaves the port driving logic directly.
+foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -of_objects $port]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set inst [get_cells -of_objects $pin]
+        if {[string match "BUF*" [get_property [get_lib_cells -of_objects $inst] name]]} {
+            set_dont_touch $inst
+        }
+    }
+}
+
 detailed_placement
 check_placement
 estimate_parasitics -placement
