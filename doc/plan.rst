@@ -791,11 +791,13 @@ Routing layers
 --------------
 
 Signals route on M1 to M7 (``routing.top_layer = M7``). M8 and M9 carry
-power only. A third of the M7 tracks (about 1,100 of 3,310 at the planned
-width) belong to the NPU top, which runs its own buses over the block. M7
-runs north to south, and the reserved tracks form evenly spaced bands of
-whole tracks. The power grid's M6-to-M8 via stacks stand between the bands,
-so the band pitch is chosen together with the grid.
+power only. A third of the M7 tracks belong to the NPU top, which runs its
+own buses over the block: 64 of every 192 tracks, 1,195 of the 3,611 across
+the die. M7 runs north to south, and the reserved tracks form evenly spaced
+bands of whole tracks. The power grid repeats every 192 M7 tracks
+(12.288 um), with the M7 straps and the M6-to-M8 via stacks between the
+bands, so each period keeps the same share of M7 for signals and for the
+top.
 
 The reservation appears in two forms:
 

@@ -15,6 +15,8 @@ syn-2   17420f4    synthesis +3 est.   n/a       n/a    n/a      n/a       13,36
 place-1 17420f4    placement -4.5      -32.7     n/a    n/a      n/a       16,198    `first_placement.rst`_
 place-2 0733ec2    placement +3.5      0         n/a    n/a      n/a       16,267    (table only)
 route-1 cf547b7    ECO       +17.0     0         +4.9   0        32        18,065    `first_route.rst`_
+route-2 19f9a2e    ECO       +23.2     0         +4.0   0        0         17,729    `second_route.rst`_
+route-3 e415572    ECO       +9.5      0         +6.6   0        0         17,735    `first_signoff.rst`_
 ======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -30,3 +32,5 @@ bank); it is the CI run of that commit. The mutant runs are recorded in
 
 .. _first_mutants.rst: first_mutants.rst
 .. _first_route.rst: first_route.rst
+.. _second_route.rst: second_route.rst
+.. _first_signoff.rst: first_signoff.rst
