@@ -6,9 +6,9 @@ Before design work the architecture was checked by engineers who had no part
 in it, each fault with a concrete case worked step by step. Rows 1 to 10 are
 those faults, and rows 11 to 13 were found while the design was detailed.
 The design described in Leven-DWB specification carries every fix. The status
-column gives the state at the testbench's first landing: a run named there
-passed on the RTL of that commit, and "planned" means the covering test or
-run has not been run yet.
+column gives the state after the testbench's landing and the first whole
+sign-off run (route-2 in the run table): a run named there passed, and
+"planned" means the covering test or run has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ run has not been run yet.
        state is cleared by reset, drain and clear.
      - reset run, and gate-level simulation in sign-off from random and
        all-ones starts
-     - reset run passes; gate-level not run
+     - reset run and gate-level simulation pass
    * - 6
      - Used as an output queue, the two single-port result banks had two
        accesses a cycle for four needed, so each one-cycle stall of
@@ -115,7 +115,7 @@ run has not been run yet.
      - The banks stand two by two, and a south band at least 18 um high
        holds the control logic.
      - first placement (utilization and congestion of the south band)
-     - place-1 legal; congestion not measured
+     - routed with no overflow (route-2)
    * - 10
      - Static IR drop was fed along every M9 strap, which reads a fraction
        of a percent and proves little, and the macros' estimated power was
@@ -143,7 +143,7 @@ run has not been run yet.
      - The reset synchronizer synchronizes assertion as well, so ready falls
        on a clock edge.
      - reset run, and the crossing check in sign-off
-     - reset run passes; crossing check not run
+     - reset run and crossing check pass
    * - 13
      - A doorbell to a full queue held the APB bus until an entry freed. If
        software must still start the stream of a queued job, no entry ever

@@ -4,14 +4,20 @@ First whole sign-off run
 The whole sign-off ran once on route-2's layout (commit ``19f9a2e``), as
 ``signoff run signoff/dwb.toml -j 4 -D build=<route-2's folder>``. It took
 about an hour at four jobs, most of it in DRC (77 of the die's 384 windows)
-and gate-level simulation. Every check passed but two, and record, which has
-no figures to compare with yet::
+and gate-level simulation. Of 29 checks that apply, 26 passed; electrical and
+constrained failed, and record has no figures to compare with yet::
+
+  SIGNOFF FAIL dwb (not signed off): 26 passed; failed: electrical,
+    constrained, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 
   PASS  lvs          7 of 7     PASS  equiv       6 of 6
   PASS  crossings    8 of 8     PASS  rtl         7 of 7
   PASS  routing      6 of 6     PASS  drc         3 of 3
   PASS  slack       36 of 36    PASS  clocks     16 of 16
   PASS  power        4 of 4     PASS  ir          2 of 2
+  PASS  gatesim                 PASS  mutants
+  PASS  coverage     3 of 3     PASS  bench      16 of 16
   FAIL  electrical  18 of 19
         fail port_buffers: 1 ports meet logic with no buffer or pad between: m_axis_tready
   FAIL  constrained 18 of 19
@@ -36,8 +42,9 @@ route-3 is the layout rerun from the scan stage with the port buffers kept
 figure (sign-off)                    route-2           route-3
 ==================================== ================= =================
 port_buffers                         1 port missing    none missing
-setup slack, worst mode and corner   see slack report  +21.9 ps
-hold slack, worst mode and corner    see slack report  +5.5 ps
+setup slack, worst mode and corner   +31.1 ps          +21.9 ps
+hold slack, worst mode and corner    +6.4 ps           +5.5 ps
+power at TT, workload run            102.06 mW         not run
 static IR drop, VDD / VSS            1.21% / 1.06%     not run
 DRC markers (judged rules)           0                 not run
 router violations                    0                 not run

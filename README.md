@@ -19,7 +19,7 @@ banks to the east, the supply straps drawn over the block.*
 
 The design is **not signed off**. It runs from RTL to a routed, extracted
 layout and GDS at full size in about five minutes. The one whole sign-off run
-so far (on route-2) passed every check but two, which the flow has fixed
+so far (on route-2) passed 26 checks and failed two, which the flow has fixed
 since; those two and the run record stand in `signoff/pending` until the next
 whole run.
 
@@ -38,7 +38,8 @@ whole run.
 | outline | about 3:2, long side west-east, 63% at start | core 228.96 x 152.82 um, die 231.12 x 154.98 um; 63.7% at start, 76% routed | syn-1, route-2 |
 | SLVT share | at most 25% of instances | 7.0% after routing | route-2, `19f9a2e` |
 | routing | signals M1 to M7, a third of M7 for the top | 64 of every 192 M7 tracks blocked; no overflow; 0 router markers; routing check 6 of 6 | route-2, `19f9a2e` |
-| DRC, LVS, equivalence, crossings | clean | drc 3 of 3 (77 of 384 windows), lvs 7 of 7, equiv and rtl pass, crossings 8 of 8 | route-2, `19f9a2e` |
+| DRC, LVS, equivalence, crossings | clean | drc 3 of 3 (77 of 384 windows), lvs 7 of 7, equiv and rtl pass, crossings 8 of 8, gate-level simulation passes | route-2, `19f9a2e` |
+| power | workload at 909 ps | 102.06 mW at TT (SRAM power from Liberty only, an estimate) | route-2, `19f9a2e` |
 | static IR drop | at most 3% per rail, fed at bump-like points | 1.21% VDD, 1.06% VSS, but fed over every M9 strap and without the macro power estimates: not the specification's figure yet | route-2, `19f9a2e` |
 
 The run names are those of [runs/README.rst](runs/README.rst). SRAM timing
