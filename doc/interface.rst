@@ -413,10 +413,11 @@ follows.
 | doorbell with a full job queue   | Refused at once with pslverr and ``ERROR`` bit 1. |
 |                                  | Nothing is queued.                                |
 +----------------------------------+---------------------------------------------------+
-| kernel load behind a dX tile     | The load's input is held (``s_axis_tready`` low   |
-| that uses that slot              | for it) until every earlier job has finished      |
-|                                  | reading the kernel bank. The tile uses the old    |
-|                                  | kernels, whatever the slots.                      |
+| kernel load behind a dX tile     | At most two beats of the load enter the input     |
+| that uses that slot              | FIFO. The rest is held (``s_axis_tready`` low)    |
+|                                  | and nothing is written to the kernel bank until   |
+|                                  | every earlier job has finished reading it. The    |
+|                                  | tile uses the old kernels, whatever the slots.    |
 +----------------------------------+---------------------------------------------------+
 | dX tile behind a kernel load     | The tile reads its kernels after the load's 36    |
 |                                  | words are written and uses the new ones.          |
