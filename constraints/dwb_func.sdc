@@ -57,11 +57,12 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan inputs, south edge
 # With scan_en at 0 each chain's first flop ignores its scan input, so the
-# port carries no budget here; the delays keep the scan input pins timed.
+# port has no budget of its own here; a nominal 100 ps keeps the scan input
+# pins timed.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay {*}$core_outside -max 0 $core_scan_inputs
+set_input_delay {*}$core_outside -max 100 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_input_delay {*}$apb_outside -max 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
 
 # Resets

@@ -39,6 +39,14 @@ reason = "scan chains are swapped and stitched by the layout flow"
 [power]
 workload = "test=workload"
 
+# Scan inputs in the functional mode
+# scan_en = 0 deselects them at each chain's first flop, so they have no
+# budget of their own; the functional SDC gives them a nominal 100 ps.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
 # Port environment of the NPU top, in every mode
 [[timing.port]]
 name = "*"
