@@ -73,7 +73,8 @@ Both streams follow AXI4-Stream. A beat transfers on a rising ``clk`` edge
 with ``tvalid`` and ``tready`` both high. Once ``m_axis_tvalid`` is high,
 the beat's data, ``tlast`` and ``tuser`` hold until it transfers. APB
 follows APB3 without ``pprot`` and ``pstrb``, and every write is a full
-32-bit word. Port budgets are given in Leven-DWB specification, section
+32-bit word. Between reads ``apb_prdata`` keeps the last word read, through
+idle cycles and writes, and it is 0 after an APB reset. Port budgets are given in Leven-DWB specification, section
 Clocks and modes.
 
 

@@ -138,7 +138,13 @@ package dwb_tb_env_pkg;
       end
     endtask
 
+    // apb_prdata keeps the last word read until the next read transfer
+    // starts, in idle cycles and through writes alike.
     task watch_apb();
+      logic [31:0] held_prdata;
+      bit prdata_held;
+
+      prdata_held = 0;
       forever begin
         @(posedge bus.pclk);
         apb_high_edges = bus.presetn ? apb_high_edges + 1 : 0;
@@ -148,6 +154,15 @@ package dwb_tb_env_pkg;
           if (bus.apb_psel && bus.apb_penable && $isunknown({bus.apb_pready, bus.apb_pslverr}))
             fail("apb_pready or apb_pslverr is unknown in an access");
         end
+
+        if (!sink.checking || apb_high_edges <= 3 || (bus.apb_psel && !bus.apb_pwrite))
+          prdata_held = 0;
+        else if (!prdata_held) begin
+          held_prdata = bus.apb_prdata;
+          prdata_held = 1;
+        end
+        else if (bus.apb_prdata !== held_prdata)
+          fail($sformatf("apb_prdata changed from 0x%08h to 0x%08h outside a read transfer", held_prdata, bus.apb_prdata));
       end
     endtask
 
