@@ -88,6 +88,7 @@ clean:
 
 include tools/flow.mk
 -include tools/sim.mk
+include tools/gate_sim.mk
 
 # Checks of every landing
 .PHONY: check
