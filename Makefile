@@ -87,6 +87,7 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/flow.mk
+include tools/views.mk
 -include tools/sim.mk
 include tools/gate_sim.mk
 
