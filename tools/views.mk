@@ -10,7 +10,7 @@ VIEWS_INPUTS := $(ECO_DB) $(ECO_DIR)/dwb.def $(ECO_DIR)/dwb.spef $(ECO_DIR)/dwb.
 views: $(VIEWS_LEF)
 
 $(BUILD)/keys/views: $(ECO_DB) FORCE
-	$(call write_key,$(VIEWS_INPUTS) $(FUNC_SDC) $(VIEWS_SDC) flow/settings.tcl flow/views.tcl flow/views_lef.py scripts/check_lef.py tools/views.mk,)
+	$(call write_key,$(VIEWS_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_SDC) flow/settings.tcl flow/views.tcl flow/views_lef.py scripts/check_lef.py tools/views.mk,)
 
 # One session for each corner, so that no model sees another corner's delays
 define views_session
@@ -30,6 +30,6 @@ $(VIEWS_LEF): $(BUILD)/keys/views
 	@rm $(@D)/dwb_blocked.lef $(@D)/dwb_shapes.lef
 	python3 scripts/check_lef.py $(@D)/dwb_open.lef --bands $(@D)/m7_bands.txt --def $(ECO_DIR)/dwb.def \
 	    > $(@D)/reports/lef_check.rpt || { cat $(@D)/reports/lef_check.rpt; exit 1; }
-	cp $(ECO_DIR)/dwb.v $(ECO_DIR)/dwb.spef $(ECO_DIR)/dwb.gds $(ECO_DIR)/scan_chains.txt $(@D)/
+	cp $(ECO_DIR)/dwb.v $(ECO_DIR)/dwb.spef $(ECO_DIR)/dwb.gds $(ECO_DIR)/scan_chains.txt $(SHIFT_SDC) $(@D)/
 	mv $(@D)/dwb_open.lef $@
 	@cat $(@D)/reports/lef_check.rpt; grep -H . $(@D)/reports/slack_*.rpt
