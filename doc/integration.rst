@@ -12,9 +12,10 @@ Leven-DWB interface.
 Placement and pins
 ==================
 
-The outline is a rectangle of about 3:2 with its long side west to east,
-about 212 x 141 um at the planned size. The final figure follows from the
-first synthesis and is fixed at RTL freeze, and the LEF carries it.
+The outline is a rectangle of 231.12 x 154.98 um (core 228.96 x 152.82 um),
+about 3:2 with its long side west to east. It was sized for 63% starting
+utilization from the first synthesis, is fixed from RTL freeze on, and the
+LEF carries it.
 
 +--------+----------------------------------------+-------+-------------+
 | edge   | ports                                  | pins  | layers      |
@@ -39,10 +40,14 @@ Routing over the block
 
 The block routes its signals on M1 to M7 and uses M8 and M9 for power only.
 A third of the M7 tracks, which run north to south, are left to the top in
-evenly spaced bands. In the LEF, M1 to M6 are obstructed over the whole
-block and M7 everywhere except those bands, so the open gaps in the M7
-obstruction are exactly the tracks the top may use. M8 and M9 over the
-block hold the block's own supply straps.
+evenly spaced bands: 64 of every 192 tracks, 19 bands and 1,195 of the
+3,611 tracks across the block. In the LEF, M1 to M6, M8 and M9 are
+obstructed over the whole block and M7 everywhere except those bands. Each
+opening reaches 1.5 track pitches past the outer reserved tracks of its
+band, so that a router keeps its spacing to the obstruction on the tracks
+next to the opening and can use all 64 reserved tracks. The block's own M7
+wires never lie in an opening, which the view build checks. M8 and M9 over
+the block hold the block's own supply straps.
 
 
 Power
@@ -101,8 +106,13 @@ for inputs and outputs alike. The minimum external delay is 0 on every port.
 | ``scan_in``, ``scan_out``      | both       | shift    | 4 ns           |
 +--------------------------------+------------+----------+----------------+
 
-The block's Liberty models give the rest of each path. Its SRAM timing
-rests on typical-only macro views with a 10% derate and is an estimate.
+The block's Liberty models give the rest of each path. They are written
+from the routed parasitics with no derate and with no driving cell on the
+ports, so the top applies its own 5% on-chip-variation derate to the
+block's arcs, as it does to its own cells, and its own drivers. With that
+derate the SS and FF models came within 1 ps of the routed block's own
+timing on all 295 timed outputs. The block's SRAM timing rests on
+typical-only macro views with a 10% derate and is an estimate.
 
 
 Test
@@ -133,7 +143,8 @@ Hand-off
 +-----------------+---------------------------------------------------------+
 | SPEF            | the block's extracted parasitics                        |
 +-----------------+---------------------------------------------------------+
-| SDC             | the block's constraints in ``func`` and ``shift`` mode  |
+| SDC             | the block's constraints in ``func`` (as written from    |
+|                 | the routed design) and ``shift`` mode                   |
 +-----------------+---------------------------------------------------------+
 
 The hand-off is built from a signed-off run. Where sign-off has not passed,
