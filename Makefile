@@ -90,6 +90,7 @@ include tools/flow.mk
 include tools/views.mk
 -include tools/sim.mk
 include tools/gate_sim.mk
+include tools/equiv.mk
 
 # Checks of every landing
 .PHONY: check
