@@ -503,10 +503,10 @@ module dwb_sequencer #(
   logic [1:0] fetch_columns;
   logic [5:0] rows_left;
   logic [5:0] columns_left;
-  logic [4:0] activation_rows_exist;
-  logic [4:0] activation_columns_exist;
-  logic [2:0] gradient_rows_exist;
-  logic [2:0] gradient_columns_exist;
+  logic [7:0] activation_rows_exist;
+  logic [7:0] activation_columns_exist;
+  logic [3:0] gradient_rows_exist;
+  logic [3:0] gradient_columns_exist;
   logic [1:0] fetch_quad;
   logic [4:0] window_column;
   logic [2:0] window_bank;
@@ -536,6 +536,13 @@ module dwb_sequencer #(
     assign gradient_rows_exist[i] = 6'(fetch_y) + 6'(i) <= 6'(fetch_height_m1);
     assign gradient_columns_exist[i] = 6'(fetch_x) + 6'(i) <= 6'(fetch_width_m1);
   end
+
+  // The fetch decode indexes these flags by three-bit rows and columns and
+  // two-bit gradient rows and columns. Entries past the window never exist.
+  assign activation_rows_exist[7:5] = '0;
+  assign activation_columns_exist[7:5] = '0;
+  assign gradient_rows_exist[3] = 1'b0;
+  assign gradient_columns_exist[3] = 1'b0;
 
   // west column of the window in the stored row
   assign fetch_quad = 2'(fetch_group / 3'(WINDOWS_PER_QUAD));
