@@ -794,10 +794,10 @@ Signals route on M1 to M7 (``routing.top_layer = M7``). M8 and M9 carry
 power only. A third of the M7 tracks belong to the NPU top, which runs its
 own buses over the block: 64 of every 192 tracks, 1,195 of the 3,611 across
 the die. M7 runs north to south, and the reserved tracks form evenly spaced
-bands of whole tracks. The power grid repeats every 192 M7 tracks
-(12.288 um), with the M7 straps and the M6-to-M8 via stacks between the
-bands, so each period keeps the same share of M7 for signals and for the
-top.
+bands of whole tracks. The M7 part of the power grid repeats every 192 M7
+tracks (12.288 um), with the M7 straps and the M6-to-M8 via stacks between
+the bands, so each period keeps the same share of M7 for signals and for
+the top.
 
 The reservation appears in two forms:
 
@@ -816,24 +816,34 @@ The grid runs from M1 to M9:
 - M5 (vertical) and M6 (horizontal) stripes, tied to the macros' M4 supply
   pins
 - M7 only in the via stacks between M6 and M8, outside the reserved bands
-- M8 (horizontal) and M9 (vertical) straps over the whole block
+- M8 (horizontal) and M9 (vertical) straps over the whole block, 2 um wide
+  (the LEF's maximum) in VDD and VSS pairs every 5 um, so that each net
+  covers 40% of both layers
 
 The M9 straps are the block's supply pins (``VDD``, ``VSS``). Static IR
 drop must stay within 3% of the supply on each rail, and this level, the only
 one in the project, takes the whole limit. Feeding every M9 strap along its
-length would show a fraction of a percent and say little, so the analysis
-feeds each net only at points spaced like the NPU top's bumps. The bump
-pitch is not given yet. Until the NPU top gives its bump map we feed each
-net on a 100 um square grid, with the ``VSS`` grid offset by half a pitch in
-both directions, and the run record lists the points used.
+length would show about 1% and say little, so the analysis feeds each net
+only under bumps placed like the NPU top's. The bump map is not given yet.
+Until the NPU top gives it, we assume for each net a square grid of bumps
+100 um apart, centred on the die for ``VDD`` and offset by half a pitch in
+both directions for ``VSS``, which puts three ``VDD`` and four ``VSS`` bumps
+on the block. Each bump lands on the M9 straps under a 20 um square pad, and
+the analysis feeds each strap of the bump's net under the pad at points one
+strap width apart (``scripts/ir_sources.py`` writes them into the sign-off
+configuration). M8 and M9 have 0.4 ohm a square, so their spreading
+resistance between the bumps sets most of the drop. With the earlier straps
+of 1.6 um every 12.288 um, one feed point a bump gave 9.3% on ``VDD``. The
+run record lists the figures of each step.
 
 Cell power comes from the workload run's activity. The macros are counted at
 no less than 3 mW for each 256x64 macro (33 mW for eleven) and 2 mW for each
 128x64 macro (8 mW for four). These figures are estimates on abstract models.
 The Liberty views already give about 3 mW for a 256x64 bank that is clocked
 every cycle, so ``power.macro_mw`` adds only the amount by which the
-workload's Liberty power falls short of these figures, and the run record
-states which figures were used.
+workload's Liberty power falls short of these figures. In the workload run
+every 256x64 macro draws 3.09 to 3.12 mW and every 128x64 macro 6.08 mW, so
+nothing is added.
 
 Clock trees
 -----------

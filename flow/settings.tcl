@@ -41,14 +41,19 @@ set m7_period_tracks 192
 set m7_reserved_tracks 64
 
 # Power grid
-# M7 to M9 repeat every 192 M7 tracks, so each period keeps the same share
-# of M7 for signals and for the top. The block's supply pins are its M9 straps.
+# M7 repeats every 192 M7 tracks, so each period keeps the same share of M7
+# for signals and for the top. The block's supply pins are its M9 straps.
+# M8 and M9 are 0.4 ohm a square, and with the supply fed only at bumps
+# 100 um apart, their spreading resistance sets the drop: each net covers
+# 43% of both layers. Straps stay under 0.5 um wide, since wider ones need
+# 0.5 to 1 um of spacing in the LEF's table and cover less.
 set supply_pitch 12.288
 set m7_strap_offset 1.0
 set m7_strap_width 0.544
 set m7_strap_spacing 1.0
-set m8_strap_width 1.6
-set m9_strap_width 1.6
+set top_strap_width 0.48
+set top_strap_spacing 0.08
+set top_strap_pitch 1.12
 
 # Placement
 set place_density 0.72
