@@ -829,8 +829,8 @@ Until the NPU top gives it, we assume for each net a square grid of bumps
 100 um apart, centred on the die for ``VDD`` and offset by half a pitch in
 both directions for ``VSS``, which puts three ``VDD`` and four ``VSS`` bumps
 on the block. Each bump lands on the M9 straps under a 20 um square pad, and
-the analysis feeds each strap of the bump's net under the pad at points one
-strap width apart (``scripts/ir_sources.py`` writes them into the sign-off
+the analysis feeds each strap of the bump's net under the pad at points
+2 um apart (``scripts/ir_sources.py`` writes them into the sign-off
 configuration). M8 and M9 have 0.4 ohm a square, so their spreading
 resistance between the bumps sets most of the drop. With the earlier straps
 of 1.6 um every 12.288 um, one feed point a bump gave 9.3% on ``VDD``. The

@@ -3,8 +3,8 @@
 
 Bumps lie on a square grid centred on the die, with the ground grid offset by
 half a pitch in both directions. Each bump lands on the straps of its net
-under a square pad, and each such strap is fed at points one strap width
-apart along the pad.
+under a square pad, and each such strap is fed at points spaced evenly
+along the pad.
 """
 
 import argparse
@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=100.0)
     parser.add_argument("--pad", type=float, default=20.0)
+    parser.add_argument("--step", type=float, default=2.0)
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
     arguments = parser.parse_args()
@@ -86,14 +87,15 @@ def main():
                 if not under:
                     sys.exit(f"no {arguments.layer} strap of {net} under the bump at ({bump_x:.3f}, {bump_y:.3f})")
                 for x, bottom, top, width in under:
-                    count = max(1, int(arguments.pad // width))
+                    count = max(1, int(arguments.pad // arguments.step))
                     for index in range(count):
-                        y = bump_y - half + width * (index + 0.5)
+                        y = bump_y - half + arguments.step * (index + 0.5)
                         if bottom <= y <= top:
                             points.append(f'["{arguments.layer}", {x:.3f}, {y:.3f}]')
         if not points:
             sys.exit(f"no bump of {net} falls on the die")
-        print(f"sources.{net} = [{', '.join(points)}]")
+        lines = [", ".join(points[index:index + 5]) for index in range(0, len(points), 5)]
+        print(f"sources.{net} = [\n    " + ",\n    ".join(lines) + ",\n]")
 
 
 if __name__ == "__main__":
