@@ -21,8 +21,8 @@ EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
 EQUIV_COMMA := ,
 EQUIV_LIBERTY = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(EQUIV_LIBS)))
 
-# Reference findings that the job covers: names, the sequencer's reads past
-# the end (x) and their warnings. Any other kind, such as undriven or z,
+# Reference findings that the job covers: names, the x that the reference
+# writes for the hold branch of an enabled register, and warnings. Any other kind, such as undriven or z,
 # stops the run, because golden_x: dont_care would hide it.
 EQUIV_FINDINGS_KNOWN := wire memory module file box warning x
 
