@@ -91,6 +91,7 @@ include tools/views.mk
 -include tools/sim.mk
 include tools/gate_sim.mk
 include tools/equiv.mk
+include tools/unit_sim.mk
 
 # Checks of every landing
 .PHONY: check

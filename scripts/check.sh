@@ -44,6 +44,9 @@ step equiv make equiv
 step layout-targets python3 scripts/check_layout.py build/dwb/eco
 step floorplan python3 scripts/check_floorplan.py build/dwb/place/dwb.def
 
+# Accumulator bank alone, at every same-address distance, and on broken copies
+step unit make unit-accumulator unit-selftest
+
 # Scan chains and reset on the routed netlist, and their checks on broken inputs
 step gate-level make scan-shift reset-x
 step gate-selftest make gate-selftest
