@@ -72,6 +72,17 @@ module dwb_accumulator_tb;
   assign bank_write_data = dut.u_bank.u_macro.wdata_in;
   assign bank_write_mask = dut.u_bank.u_macro.wmask_in;
 
+  // The first stage's registers are clocked only on edges that take an
+  // update or hold reset. Nothing at the outputs shows extra edges, which
+  // only cost power, so the gated clock is counted here.
+  int a1_clock_edges = 0;
+  int a1_clock_edges_seen = 0;
+  int gating_checked = 0;
+
+  always @(posedge dut.a1_clk) begin
+    a1_clock_edges++;
+  end
+
   // Results
   int      seed = -1;
   int      cycle = 0;
@@ -152,8 +163,20 @@ module dwb_accumulator_tb;
     // Outputs are known only after the first reset edge
     if (!reset_done) begin
       reset_done = record.reset;
+      a1_clock_edges_seen = a1_clock_edges;
       return;
     end
+
+    // A1 clock gate, for the edge that ended the previous cycle
+    if (now >= 1) begin
+      issued = history[(now + HISTORY - 1) % HISTORY];
+      gating_checked++;
+      if (a1_clock_edges - a1_clock_edges_seen != ((issued.update || issued.reset) ? 1 : 0)) begin
+        mismatch($sformatf("%s: the A1 registers took %0d clock edges, expected %0d", where(now - 1),
+                           a1_clock_edges - a1_clock_edges_seen, (issued.update || issued.reset) ? 1 : 0));
+      end
+    end
+    a1_clock_edges_seen = a1_clock_edges;
 
     // Rules of the vectors themselves
     if ((record.drain || record.clear || record.forget) && busy_expected(now)) begin
@@ -295,8 +318,8 @@ module dwb_accumulator_tb;
     end
 
     // Summary
-    $display("vectors %s, seed %0d: %0d cycles, %0d updates, %0d writes and %0d drained words checked", path, seed,
-             cycle, updates, writes_checked, words_checked);
+    $display("vectors %s, seed %0d: %0d cycles, %0d updates, %0d writes, %0d drained words and %0d A1 clock edges checked",
+             path, seed, cycle, updates, writes_checked, words_checked, gating_checked);
     for (int distance = 1; distance <= LONGEST_DISTANCE; distance++) begin
       $display("distance %0d: %0d after the same address, %0d with other updates between", distance,
                chained[distance], separated[distance]);
