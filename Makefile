@@ -98,6 +98,11 @@ include tools/unit_sim.mk
 check:
 	scripts/check.sh
 
+# Picture of the README, scaled down from the final stage's
+.PHONY: readme-picture
+readme-picture: $(FINAL_DB)
+	magick $(FINAL_DIR)/dwb.png -resize 640x -colors 128 -strip PNG8:doc/images/dwb_routed.png
+
 # Whole sign-off of the built block, then the project's own checks. Every
 # step runs, and the target fails if any of them fails.
 SIGNOFF_ARGS ?=
