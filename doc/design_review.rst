@@ -4,11 +4,10 @@ Leven-DWB design review
 
 Before design work the architecture was checked by engineers who had no part
 in it, each fault with a concrete case worked step by step. Rows 1 to 10 are
-those faults, and rows 11 to 13 were found while the design was detailed.
+those faults, and rows 11 to 14 were found while the design was detailed.
 The design described in Leven-DWB specification carries every fix. The status
-column gives the state after the testbench's landing and the first whole
-sign-off run (route-2 in the run table): a run named there passed, and
-"planned" means the covering test or run has not been run yet.
+column gives the state after the whole sign-off run on route-5 (see the run
+table): a run named there passed.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +29,11 @@ sign-off run (route-2 in the run table): a run named there passed, and
      - The bank read is always issued. A write to the same word and half
        that lands during A0 or A1 replaces the read data. S is the operand
        only when the bank's previous valid update had the same address.
-     - forwarding run (distances 1 to 6, with and without bubbles), and
-       the workload run's count of each distance
-     - run passes; bubbles inside a run are not forced (open)
+     - forwarding run and the workload run's count of each distance; the
+       accumulator unit bench (``tb/unit``) for bubbles inside a run, which
+       the ports cannot force
+     - runs pass; the unit bench covers distances 1 to 8 with bubbles and
+       with other updates between
    * - 2
      - Chaining compared word addresses only. With W = 28 a run ends on tap 0
        of channel l and the next group starts on tap 0 of channel l+4, the
@@ -125,16 +126,17 @@ sign-off run (route-2 in the run table): a run named there passed, and
        macro power adds only what the Liberty power falls short of 3 mW
        (256x64) and 2 mW (128x64).
      - sign-off power and IR run, with feed points and macro power in its
-       run record
-     - planned
+       run record (``runs/first_ir.rst``)
+     - passes on route-5: 2.85% on VDD, 1.88% on VSS
    * - 11
      - The block's LEF would have obstructed the M7 tracks reserved for the
        NPU top, so the top could not route its buses over the block.
      - top cannot route
      - The reserved tracks are blocked only while the block routes. The LEF
        leaves them open and obstructs the rest of M7.
-     - check of the hand-off LEF (not built yet)
-     - planned
+     - ``scripts/check_lef.py`` on the LEF that ``make views`` writes, and
+       its tests on doctored LEFs
+     - passes on route-5: 19 open bands, 1,195 of 3,611 tracks
    * - 12
      - With an asynchronously asserted reset ``s_axis_tready`` fell between
        clock edges into the running scratchpad, where some flops could see
@@ -153,3 +155,13 @@ sign-off run (route-2 in the run table): a run named there passed, and
        is full.
      - errors run
      - run passes
+   * - 14
+     - Fed under bumps 100 um apart, the M8 and M9 straps of 1.6 um every
+       12.288 um (13% of each layer for each net) dropped 9.3% on ``VDD``
+       and 7.5% on ``VSS``, against 3%.
+     - IR limit missed
+     - Pairs of 0.48 um straps every 1.12 um, 43% of each layer for each
+       net, the densest that the LEF's spacing table allows. Each bump is
+       taken to land on the straps under a 20 um pad.
+     - sign-off IR check in the whole run (``runs/first_ir.rst``)
+     - passes on route-5 (see row 10)

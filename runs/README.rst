@@ -17,6 +17,8 @@ place-2 0733ec2    placement +3.5      0         n/a    n/a      n/a       16,26
 route-1 cf547b7    ECO       +17.0     0         +4.9   0        32        18,065    `first_route.rst`_
 route-2 19f9a2e    ECO       +23.2     0         +4.0   0        0         17,729    `second_route.rst`_
 route-3 e415572    ECO       +9.5      0         +6.6   0        0         17,735    `first_signoff.rst`_
+route-4 db338e3    ECO       +19.2     0         +7.7   0        0         17,522    `first_ir.rst`_
+route-5 66de5ed    ECO       +19.3     0         +7.8   0        0         17,506    `second_signoff.rst`_
 ======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -34,3 +36,10 @@ bank); it is the CI run of that commit. The mutant runs are recorded in
 .. _first_route.rst: first_route.rst
 .. _second_route.rst: second_route.rst
 .. _first_signoff.rst: first_signoff.rst
+.. _first_ir.rst: first_ir.rst
+.. _second_signoff.rst: second_signoff.rst
+
+route-5 carries the last RTL change (commit ``cc88ec1``) and the denser M8
+and M9 grid; its whole sign-off runs, the project's own checks and the RTL
+freeze are in `second_signoff.rst`_. The same commit at eight threads gives
+the same DEF byte for byte.
