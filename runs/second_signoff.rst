@@ -124,6 +124,8 @@ failing test.
 Not checked
 -----------
 
-DRC ran on a fifth of the die's windows, as the command draws them. Shift
+``make signoff`` was not run as one command here: its steps (the whole run
+and each own check) were run one by one on the same build, as above. DRC
+ran on a fifth of the die's windows, as the command draws them. Shift
 hold at FF has 6.7 ps in hand, and ``VDD`` drop 0.15 points below its limit
 under an assumed bump map.
