@@ -93,6 +93,13 @@ Each of these checks was also run on broken inputs and failed there:
 was 43.3 ps at the macros' clock pins at SS (the register files are clocked
 last), against 7.9 ps at the port registers.
 
+``.ci/run`` (``make check``) on a fresh clone of ``38015f6`` with an empty
+home folder passed all ten steps in 35 minutes, 24 of them in sign-off's
+layout checks on the routed block::
+
+  === signoff-layout: passed in 1467 s
+  check: 10 passed, 0 failed
+
 RTL changes of this pass
 ------------------------
 
