@@ -402,8 +402,9 @@ The S register feeds the operand select of A2 in the next cycle. That loop
 one-bit carry shift) is one cycle by construction, because a tap can be
 updated again in the very next cycle, and it is the path that sets the
 clock. Normalization and rounding stay out of it in A3 and A4, and the
-address compare is made in A1. The loop's slack is reported on its own at SS
-and FF.
+address compare is made in A1. The loop's setup and hold slack are reported
+on their own for each bank at SS and FF, from the S registers to their own
+D pins.
 
 The S register loads only on a valid update, so it always holds the previous
 valid update's sum. The table shows where the operand of a second update to
@@ -854,6 +855,68 @@ serves only the APB side in the south band. The latency to the port
 registers counts against the port budgets above, so the tree's insertion
 delay at the west and east edges is part of the 472 ps and 522 ps.
 
+The macros are no sinks of the tree builder, which would give them a tree
+of their own, clocked well before the registers they talk to. Their clock
+pins are taken off before the tree is built. Afterwards each macro gets its
+own buffer beside its pins, fed from the net that drives the nearest leaf
+buffer of the register tree, so a macro sits one buffer below the branch
+point of the registers around it. That buffer and the macro's 25 fF clock
+pin put the macros after the registers. In route-5 (the layout of
+``66de5ed``, rebuilt from ``af94409`` with the same reports) the 19 macro
+clock pins come 10.9 to 43.3 ps after the registers' mean latency of
+319.1 ps at SS, and 4.4 to 25.5 ps after 188.3 ps at FF. The register files
+are the last, about 40 ps after the mean at SS.
+
+We keep this late clock because every path through a macro meets at both
+corners, and the one setup check that it brings closer keeps more slack than
+the block's worst path. The table gives the worst slack of each kind of path
+in the same build, with the flow's extracted timing, 5% OCV and the
+uncertainties.
+
++----------------------------------------------+----------+---------+----------+---------+
+| paths (ps)                                   | setup SS | hold SS | setup FF | hold FF |
++==============================================+==========+=========+==========+=========+
+| registers to SRAMs (address, data, enables)  | 108.3    | 87.5    | 467.3    | 13.3    |
++----------------------------------------------+----------+---------+----------+---------+
+| registers to register files, write side      | 259.1    | 100.5   | 559.3    | 20.0    |
++----------------------------------------------+----------+---------+----------+---------+
+| registers to register files, read address    | 203.7    | 163.9   | 533.8    | 39.8    |
+| and enable                                   |          |         |          |         |
++----------------------------------------------+----------+---------+----------+---------+
+| SRAMs to registers (reads)                   | 235.5    | 148.6   | 441.5    | 165.4   |
++----------------------------------------------+----------+---------+----------+---------+
+| register files to the accumulators' A1       | 37.8     | 181.8   | 288.8    | 192.5   |
+| registers (reads)                            |          |         |          |         |
++----------------------------------------------+----------+---------+----------+---------+
+| forwarding loop, S back to S                 | 41.5     | 115.4   | 420.0    | 54.5    |
++----------------------------------------------+----------+---------+----------+---------+
+
+A macro clocked late gives its writes setup slack and takes hold slack from
+them, and does the reverse on its reads, by about its lateness plus the 5%
+derate. Moved to the mean, the register files would give their read into the
+A1 alignment-shift registers about 80 ps at SS instead of 37.8 ps, and their
+writes about 46 ps of hold at FF instead of 20.0 ps, while the SRAM writes
+would fall from 108.3 to about 73 ps of setup. These are estimates from each
+path's own macro latency, without a new tree or repair. The register-file
+read is that one setup check, and it keeps more than the block's worst path
+(19.3 ps at SS, from the A1 chaining register into S, with no macro on it).
+The writes' hold is paid in repair buffers. There are 943 of them before 345
+of the 814 SRAM inputs and 397 before 114 of the 544 register-file write
+inputs. Most of what they cover is the macros' own hold time of 50 ps, and
+the late clock adds about 5 to 27 ps to it at FF. The forwarding loop has no
+macro on it, and its launching and capturing registers share their branch of
+the tree, so their skew comes to 4 ps or less once the common path is
+credited. The macros' latency neither gives to the loop nor takes from it.
+
+The tree is held to this shape at SS and at FF. Every west and east port
+register must lie within 20 ps of the registers' mean latency, because the
+port budgets count from that mean. Every macro clock pin must lie between
+20 ps before and 60 ps after it. At 60 ps after the mean the register-file
+read would keep about 17 ps at SS, and a macro before the mean by more than
+20 ps has most likely lost its place on the register tree. The clock report
+of each stage (``clocks.rpt``) lists every macro clock pin against the mean,
+and ``scripts/check_layout.py`` fails a stage that leaves these limits.
+
 
 Test and clock gating
 =====================
@@ -940,7 +1003,7 @@ The workload run prints three figures:
 Sign-off adds gate-level simulation of the netlists from random and all-ones
 start states. Our own scripts add a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown
-after reset, and a report of the accumulator loop's slack at SS and FF. CI
-runs a script that holds
-the placed design to this floorplan (utilization, keep-outs, pin sides,
-macro orientation, chains and routing layers).
+after reset, and a report of the accumulator loop's setup and hold slack at
+SS and FF. CI runs a script that holds the placed design to this floorplan
+(utilization, keep-outs, pin sides, macro orientation, chains and routing
+layers).

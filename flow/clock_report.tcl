@@ -72,9 +72,12 @@ foreach corner {ss ff} {
             [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean]
         foreach {group cells} $groups {
             set values {}
+            set pin_latencies {}
             foreach pin [clock_pins_of $cells] {
                 set latency [rise_latency $pin $clock $corner]
-                if {$latency ne ""} { lappend values $latency }
+                if {$latency eq ""} continue
+                lappend values $latency
+                lappend pin_latencies [get_full_name $pin] $latency
             }
             if {![llength $values]} {
                 puts $report [format "  %-8s %-24s none" $clock $group]
@@ -83,6 +86,13 @@ foreach corner {ss ff} {
             set off [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value - $mean)} }]]
             puts $report [format "  %-8s %-24s %6d pins  min %6.1f  max %6.1f  farthest from the mean %5.1f" $clock $group \
                 [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $off]
+
+            # Each macro clock pin against the registers' mean
+            if {$group ne "macros"} continue
+            foreach {name latency} $pin_latencies {
+                puts $report [format "  %-8s macro pin %-50s latency %6.1f  after the mean %+6.1f" $clock $name \
+                    $latency [expr {$latency - $mean}]]
+            }
         }
     }
     puts $report ""

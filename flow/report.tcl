@@ -12,22 +12,35 @@ report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -fo
 report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $reports/worst_paths_ss.rpt
 
 # Accumulator forwarding loop: the S register of each bank back to itself,
-# at SS and at FF
+# setup and hold at SS and at FF
+# Both checks end at the D pins. The scan path from one S register to the
+# next is shorter than any loop path and would otherwise stand as its hold.
 foreach corner {ss ff} {
     set loop_report [open $reports/forwarding_loop_$corner.rpt w]
+    set ends {}
     for {set bank 0} {$bank < 4} {incr bank} {
         set registers [get_cells -quiet -filter "ref_name =~ SDF*" "g_accumulator\\\[$bank\\\].u_accumulator.u_add.sum_*"]
         if {![llength $registers]} {
             close $loop_report
             error "no S register found in accumulator $bank"
         }
-        set path [lindex [find_timing_paths -from $registers -to $registers -path_delay max -corner $corner] 0]
-        puts $loop_report [format "bank %d: %d S register bits, slack %.1f ps, from %s to %s" $bank [llength $registers] \
-            [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        set data_pins [get_pins -of_objects $registers -filter "lib_pin_name == D"]
+        set line [format "bank %d: %d S register bits" $bank [llength $registers]]
+        foreach check {setup hold} delay {max min} {
+            set path [lindex [find_timing_paths -from $registers -to $data_pins -path_delay $delay -corner $corner] 0]
+            append line [format ", %s slack %.1f ps" $check [get_property $path slack]]
+            lappend ends [format "bank %d %s: from %s to %s" $bank $check \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+        puts $loop_report $line
     }
+    puts $loop_report [join $ends \n]
     close $loop_report
     set registers [get_cells -filter "ref_name =~ SDF*" "g_accumulator\\\[*\\\].u_accumulator.u_add.sum_*"]
-    report_checks -path_delay max -corner $corner -from $registers -to $registers -digits 1 >> $reports/forwarding_loop_$corner.rpt
+    set data_pins [get_pins -of_objects $registers -filter "lib_pin_name == D"]
+    foreach delay {max min} {
+        report_checks -path_delay $delay -corner $corner -from $registers -to $data_pins -digits 1 >> $reports/forwarding_loop_$corner.rpt
+    }
 }
 
 # Slew, capacitance and fanout at SS

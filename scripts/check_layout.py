@@ -35,12 +35,19 @@ M7_RESERVED_TRACKS = 64
 
 # Clock trees, in ps
 # A group's skew is its farthest clock pin from the mean latency of all
-# registers of its clock. It is reported only, since the specification sets
-# no skew target and sign-off judges the port registers' skew. The insertion
-# delay at a port register must fit in what the period leaves inside that
-# port's external delay.
+# registers of its clock. The insertion delay at a port register must fit in
+# what the period leaves inside that port's external delay.
+# The tree's own targets are west and east port registers within PORT_SKEW
+# of the mean, because the port budgets count from it, and every macro clock
+# pin within MACRO_WINDOW of it. The macros hang one buffer below the
+# registers' branch points and come after the mean. Later than the window,
+# the register files' read into the accumulator loses its setup margin at
+# SS. Earlier, the macros have most likely left the register tree.
 CLOCK_PERIODS = {"core_clk": 909.0, "apb_clk": 10000.0}
 SETUP_UNCERTAINTY = 27.0
+PORT_SKEW = 20.0
+MACRO_WINDOW = (-20.0, 60.0)
+SKEW_CHECKED_CLOCKS = {"core_clk"}
 PORT_REGISTERS = {
     "west input registers": ("core_clk", 410.0),
     "west output registers": ("core_clk", 410.0),
@@ -982,6 +989,9 @@ GROUP_LINE = re.compile(r"\s+(\w+)\s+(.+?)\s+(\d+) pins\s+min\s+(-?[\d.]+)\s+max
                         r"(?:mean\s+(-?[\d.]+)|farthest from the mean\s+(-?[\d.]+))\s*$")
 
 
+MACRO_PIN_LINE = re.compile(r"\s+(\w+)\s+macro pin\s+(\S+)\s+latency\s+(-?[\d.]+)\s+after the mean\s+([-+]?[\d.]+)\s*$")
+
+
 def read_clocks(path):
     """Per corner and clock: the mean of all registers, and each group's latest latency and distance from it."""
     corners = {}
@@ -995,6 +1005,11 @@ def read_clocks(path):
             header = re.match(r"corner (\w+) \(", line)
             if header:
                 corner = corners.setdefault(header.group(1), {})
+                continue
+            pin = MACRO_PIN_LINE.match(line)
+            if corner is not None and pin:
+                clock, name, _, after = pin.groups()
+                corner.setdefault(clock, {}).setdefault("macro pins", {})[name] = float(after)
                 continue
             empty = re.match(r"\s+(\w+)(?::\s+no register clock pin has a propagated latency|\s+(.+?)\s+none)\s*$", line)
             if corner is not None and empty:
@@ -1032,6 +1047,12 @@ def check_clocks(report, path):
                     continue
                 report.note(f"{clock} {group} at {corner_name.upper()}: {values['farthest']:.1f} ps from the mean "
                             f"clock latency, {values['min']:.1f} to {values['max']:.1f} ps")
+                if group == "macros":
+                    check_macro_pins(report, path, corner_name, clock, values, table.get("macro pins", {}))
+                if group in PORT_REGISTERS and clock in SKEW_CHECKED_CLOCKS:
+                    report.check(values["farthest"] <= PORT_SKEW,
+                                 f"{clock} {group} at {corner_name.upper()}: skew {values['farthest']:.1f} ps from the "
+                                 f"mean (at most {PORT_SKEW:.0f} ps)")
                 if group in PORT_REGISTERS:
                     _, budget = PORT_REGISTERS[group]
                     inside = period - budget - SETUP_UNCERTAINTY
@@ -1040,49 +1061,82 @@ def check_clocks(report, path):
                                  f"(less than the {inside:.0f} ps left inside the port budget)")
 
 
-LOOP_LINE = re.compile(r"bank (\d+): (\d+) S register bits, slack (-?[\d.]+) ps, from (\S+) to (\S+)\s*$")
+def check_macro_pins(report, path, corner_name, clock, group, pins):
+    if len(pins) != group["pins"]:
+        raise LayoutError(f"{path}: corner {corner_name} lists {len(pins)} macro clock pins of {clock}, "
+                          f"its macros line counts {group['pins']}")
+    low, high = MACRO_WINDOW
+    outside = sorted(name for name, after in pins.items() if not low <= after <= high)
+    earliest, latest = min(pins.values()), max(pins.values())
+    latest_pin = max(pins, key=pins.get)
+    text = (f"{clock} macros at {corner_name.upper()}: clock pins {earliest:+.1f} to {latest:+.1f} ps after the "
+            f"registers' mean (window {low:+.0f} to {high:+.0f} ps), latest {latest_pin}")
+    if outside:
+        text += f"; outside: {', '.join(f'{name} {pins[name]:+.1f}' for name in outside)}"
+    report.check(not outside, text)
+
+
+LOOP_LINE = re.compile(r"bank (\d+): (\d+) S register bits, setup slack (-?[\d.]+) ps, hold slack (-?[\d.]+) ps\s*$")
+LOOP_END_LINE = re.compile(r"bank (\d+) (setup|hold): from (\S+) to (\S+)\s*$")
+LOOP_CHECKS = {"setup": "max", "hold": "min"}
 
 
 def read_loop(path):
+    """Setup and hold slack per bank, the banks whose path ends are named, and each worst path's corner and slack."""
     banks = {}
-    corner = None
-    path_slack = None
-    in_path = False
+    ends = set()
+    paths = {}
+    kind = None
     with open(need_file(path)) as text:
         for number_of_line, line in enumerate(text, 1):
-            if not in_path:
-                if line.startswith("Startpoint:"):
-                    in_path = True
-                    continue
+            if line.startswith("Startpoint:"):
+                kind = "path"
+                continue
+            if kind is None:
                 if not line.strip():
                     continue
                 match = LOOP_LINE.match(line)
+                if match:
+                    banks[int(match.group(1))] = {"setup": float(match.group(3)), "hold": float(match.group(4))}
+                    continue
+                match = LOOP_END_LINE.match(line)
                 if not match:
                     raise LayoutError(f"{path}:{number_of_line}: unparsed line '{line.strip()[:60]}'")
-                banks[int(match.group(1))] = (float(match.group(3)), int(match.group(2)))
+                ends.add((int(match.group(1)), match.group(2)))
                 continue
+            found = re.match(r"Path Type:\s+(max|min)", line)
+            if found:
+                kind = found.group(1)
+                paths[kind] = {"corner": None, "slack": None}
             found = re.match(r"Corner:\s+(\w+)", line)
-            if found:
-                corner = found.group(1)
+            if found and kind in paths:
+                paths[kind]["corner"] = found.group(1)
             found = re.match(r"\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", line)
-            if found:
-                path_slack = float(found.group(1))
-    return banks, corner, path_slack
+            if found and kind in paths:
+                paths[kind]["slack"] = float(found.group(1))
+    return banks, ends, paths
 
 
 def check_loop(report, path, corner):
-    banks, reported_corner, path_slack = read_loop(path)
+    banks, ends, paths = read_loop(path)
     if sorted(banks) != list(range(LOOP_BANKS)):
         raise LayoutError(f"{path}: banks {sorted(banks)} instead of 0 to {LOOP_BANKS - 1}")
-    if reported_corner != corner or path_slack is None:
-        raise LayoutError(f"{path}: the worst path's report is missing or not at corner {corner}")
-    worst = min(banks, key=lambda bank: banks[bank][0])
-    slack = banks[worst][0]
-    if abs(path_slack - slack) > 0.15:
-        raise LayoutError(f"{path}: worst path slack {path_slack} ps differs from bank {worst}'s {slack} ps")
-    report.check(slack >= 0,
-                 f"accumulator forwarding loop at {corner.upper()}: slack {slack:.1f} ps, worst in bank {worst} "
-                 f"of {LOOP_BANKS} (at least 0 ps; banks {', '.join(f'{banks[b][0]:.1f}' for b in sorted(banks))})")
+    missing = [f"bank {bank} {check}" for bank in range(LOOP_BANKS) for check in LOOP_CHECKS if (bank, check) not in ends]
+    if missing:
+        raise LayoutError(f"{path}: no path ends for {', '.join(missing)}")
+    for check, delay in LOOP_CHECKS.items():
+        worst_path = paths.get(delay)
+        if worst_path is None or worst_path["corner"] != corner or worst_path["slack"] is None:
+            raise LayoutError(f"{path}: the worst {check} path's report is missing or not at corner {corner}")
+        worst = min(banks, key=lambda bank: banks[bank][check])
+        slack = banks[worst][check]
+        if abs(worst_path["slack"] - slack) > 0.15:
+            raise LayoutError(f"{path}: worst {check} path slack {worst_path['slack']} ps differs from bank {worst}'s "
+                              f"{slack} ps")
+        report.check(slack >= 0,
+                     f"accumulator forwarding loop at {corner.upper()}: {check} slack {slack:.1f} ps, worst in bank "
+                     f"{worst} of {LOOP_BANKS} (at least 0 ps; banks "
+                     f"{', '.join(f'{banks[bank][check]:.1f}' for bank in sorted(banks))})")
 
 
 # Runs

@@ -199,20 +199,37 @@ def clocks_text(lines=CLOCK_LINES, corners=("ss", "ff")):
             for group, count, low, high, farthest in groups:
                 text.append("  %-8s %-24s %6d pins  min %6.1f  max %6.1f  farthest from the mean %5.1f"
                             % (clock, group, count, low, high, farthest))
+                if group != "macros":
+                    continue
+                for index in range(count):
+                    latency = low + (high - low) * index / max(count - 1, 1)
+                    text.append("  %-8s macro pin %-50s latency %6.1f  after the mean %+6.1f"
+                                % (clock, f"u_macro{index}/clk", latency, latency - mean))
         text.append("")
     text += ["Clock core_clk", "  358.0 source latency u_a/CLK ^", "--------------", "  215.2 setup skew", ""]
     return "\n".join(text)
 
 
-def loop_text(corner, slacks, path=True):
-    text = [f"bank {bank}: 45 S register bits, slack {slack:.1f} ps, from u_{bank}.sum[1]/QN to u_{bank}.sum[9]/D"
-            for bank, slack in enumerate(slacks)]
-    if path:
-        text += ["Startpoint: u_0.sum[1]", "            (rising edge-triggered flip-flop clocked by core_clk)",
-                 "Endpoint: u_0.sum[9]", "Path Group: core_clk", "Path Type: max", f"Corner: {corner}", "",
-                 " Delay   Time   Description", "-------------------------------------------------------",
-                 "       1186.4   data required time", "-------------------------------------------------------",
-                 f"  {min(slacks):8.1f}   slack ({'MET' if min(slacks) >= 0 else 'VIOLATED'})", ""]
+LOOP_SLACKS = {"ss": ([68.9, 50.9, 86.7, 65.7], [122.4, 115.4, 124.0, 122.1]),
+               "ff": ([429.2, 423.7, 433.7, 427.5], [54.5, 54.9, 59.1, 58.6])}
+
+
+def loop_path(corner, delay, slack):
+    return ["Startpoint: u_0.sum[1]", "            (rising edge-triggered flip-flop clocked by core_clk)",
+            "Endpoint: u_0.sum[9]", "Path Group: core_clk", f"Path Type: {delay}", f"Corner: {corner}", "",
+            " Delay   Time   Description", "-------------------------------------------------------",
+            "       1186.4   data required time", "-------------------------------------------------------",
+            f"  {slack:8.1f}   slack ({'MET' if slack >= 0 else 'VIOLATED'})", ""]
+
+
+def loop_text(corner, setup, hold=None, paths=("max", "min")):
+    hold = LOOP_SLACKS[corner][1] if hold is None else hold
+    text = [f"bank {bank}: 45 S register bits, setup slack {up:.1f} ps, hold slack {down:.1f} ps"
+            for bank, (up, down) in enumerate(zip(setup, hold))]
+    text += [f"bank {bank} {check}: from u_{bank}.sum[1]/QN to u_{bank}.sum[9]/D"
+             for bank in range(len(setup)) for check in ("setup", "hold")]
+    for delay in paths:
+        text += loop_path(corner, delay, min(setup if delay == "max" else hold))
     return "\n".join(text)
 
 
@@ -230,8 +247,8 @@ def make_stage(root, stage="eco", lumps=SYNTH_LUMPS, synth_lumps=SYNTH_LUMPS, sl
     write(stage_dir / "dwb.def", def_text(lumps, slvt, pins, bands, GOOD_NETS if nets is None else nets, rows, extra_top))
     write(stage_dir / "reports" / "clocks.rpt", clocks_text() if clocks is None else clocks)
     loops = loops or {}
-    for corner, slacks in (("ss", [68.9, 50.9, 86.7, 65.7]), ("ff", [429.2, 423.7, 433.7, 427.5])):
-        text = loops.get(corner, loop_text(corner, slacks))
+    for corner, (setup, hold) in LOOP_SLACKS.items():
+        text = loops.get(corner, loop_text(corner, setup, hold))
         path = stage_dir / "reports" / f"forwarding_loop_{corner}.rpt"
         if text is not None:
             write(path, text)
@@ -267,9 +284,13 @@ def test_good_routed_stage_passes(tmp_path, capsys, stage):
     assert code == 0, output
     assert not failures(output)
     assert "1195 of 3611 tracks in 19 full-height bands" in output
-    assert output.count("PASS core_clk") == 8
+    assert output.count("PASS core_clk") == 18
     assert output.count("INFO core_clk") == 10
-    assert "accumulator forwarding loop at FF: slack 423.7 ps" in output
+    assert "PASS core_clk macros at SS: clock pins -6.9 to +22.8 ps after the registers' mean" in output
+    assert "PASS core_clk east output registers at FF: skew 8.6 ps from the mean (at most 20 ps)" in output
+    assert "accumulator forwarding loop at FF: setup slack 423.7 ps" in output
+    assert "accumulator forwarding loop at FF: hold slack 54.5 ps, worst in bank 0" in output
+    assert "accumulator forwarding loop at SS: hold slack 115.4 ps, worst in bank 1" in output
 
 
 def test_good_place_stage_leaves_out_clocks_and_wires(tmp_path, capsys):
@@ -586,11 +607,39 @@ def changed_clocks(clock, group, **values):
     return clocks_text(lines)
 
 
-def test_skew_is_reported_without_a_limit(tmp_path, capsys):
+def test_late_macros_inside_the_window_pass(tmp_path, capsys):
     clocks = changed_clocks("core_clk", "macros", high=360.0, farthest=52.7)
     code, output = run(make_stage(tmp_path, clocks=clocks), capsys)
     assert code == 0, output
     assert "INFO core_clk macros at SS: 52.7 ps from the mean" in output
+    assert "PASS core_clk macros at SS: clock pins -6.9 to +52.7 ps" in output
+
+
+def test_macro_past_the_window_fails(tmp_path, capsys):
+    clocks = changed_clocks("core_clk", "macros", high=372.0, farthest=64.7)
+    assert_fails(make_stage(tmp_path, clocks=clocks), capsys,
+                 "core_clk macros at SS: clock pins -6.9 to +64.7 ps after the registers' mean (window -20 to +60 ps)",
+                 "outside: u_macro17/clk +60.7, u_macro18/clk +64.7")
+
+
+def test_early_macro_fails(tmp_path, capsys):
+    clocks = changed_clocks("core_clk", "macros", low=285.0, farthest=22.8)
+    lines = assert_fails(make_stage(tmp_path, clocks=clocks), capsys, "outside: u_macro0/clk -22.3")
+    assert len(lines) == 2
+
+
+def test_missing_macro_pin_line_fails(tmp_path, capsys):
+    text = clocks_text()
+    line = next(line for line in text.splitlines() if "u_macro7/clk" in line)
+    clocks = text.replace(line + "\n", "", 1)
+    assert_fails(make_stage(tmp_path, clocks=clocks), capsys, "lists 18 macro clock pins of core_clk")
+
+
+def test_port_register_skew_fails(tmp_path, capsys):
+    clocks = changed_clocks("core_clk", "west input registers", farthest=20.4)
+    lines = assert_fails(make_stage(tmp_path, clocks=clocks), capsys,
+                         "core_clk west input registers at SS: skew 20.4 ps from the mean (at most 20 ps)")
+    assert len(lines) == 2
 
 
 def test_late_output_registers_fail(tmp_path, capsys):
@@ -638,13 +687,38 @@ def test_missing_clock_report_fails(tmp_path, capsys):
 
 def test_negative_loop_slack_at_ss_fails(tmp_path, capsys):
     loops = {"ss": loop_text("ss", [12.0, -3.5, 40.0, 8.0])}
-    lines = assert_fails(make_stage(tmp_path, loops=loops), capsys, "forwarding loop at SS: slack -3.5 ps, worst in bank 1")
+    lines = assert_fails(make_stage(tmp_path, loops=loops), capsys,
+                         "forwarding loop at SS: setup slack -3.5 ps, worst in bank 1")
     assert len(lines) == 1
 
 
 def test_negative_loop_slack_at_ff_fails(tmp_path, capsys):
     loops = {"ff": loop_text("ff", [-0.4, 300.0, 300.0, 300.0])}
-    assert_fails(make_stage(tmp_path, loops=loops), capsys, "forwarding loop at FF: slack -0.4 ps")
+    assert_fails(make_stage(tmp_path, loops=loops), capsys, "forwarding loop at FF: setup slack -0.4 ps")
+
+
+def test_negative_loop_hold_fails(tmp_path, capsys):
+    loops = {"ff": loop_text("ff", LOOP_SLACKS["ff"][0], [30.0, 31.0, -2.4, 29.0])}
+    lines = assert_fails(make_stage(tmp_path, loops=loops), capsys,
+                         "forwarding loop at FF: hold slack -2.4 ps, worst in bank 2 of 4 (at least 0 ps; "
+                         "banks 30.0, 31.0, -2.4, 29.0)")
+    assert len(lines) == 1
+
+
+def test_loop_report_without_the_hold_path_fails(tmp_path, capsys):
+    loops = {"ss": loop_text("ss", LOOP_SLACKS["ss"][0], paths=("max",))}
+    assert_fails(make_stage(tmp_path, loops=loops), capsys, "the worst hold path's report is missing")
+
+
+def test_loop_report_without_a_bank_s_hold_ends_fails(tmp_path, capsys):
+    text = loop_text("ff", LOOP_SLACKS["ff"][0])
+    loops = {"ff": "\n".join(line for line in text.splitlines() if not line.startswith("bank 2 hold:"))}
+    assert_fails(make_stage(tmp_path, loops=loops), capsys, "no path ends for bank 2 hold")
+
+
+def test_loop_report_in_the_old_form_fails(tmp_path, capsys):
+    text = loop_text("ss", LOOP_SLACKS["ss"][0]).replace(", hold slack 115.4 ps", "", 1)
+    assert_fails(make_stage(tmp_path, loops={"ss": text}), capsys, "unparsed line 'bank 1: 45 S register bits, setup")
 
 
 def test_missing_ff_loop_report_fails(tmp_path, capsys):
@@ -653,27 +727,27 @@ def test_missing_ff_loop_report_fails(tmp_path, capsys):
 
 
 def test_loop_report_with_three_banks_fails(tmp_path, capsys):
-    text = loop_text("ss", [68.9, 50.9, 86.7, 65.7])
+    text = loop_text("ss", LOOP_SLACKS["ss"][0])
     loops = {"ss": "\n".join(line for line in text.splitlines() if not line.startswith("bank 2:"))}
     assert_fails(make_stage(tmp_path, loops=loops), capsys, "banks [0, 1, 3] instead of 0 to 3")
 
 
 def test_loop_report_cut_before_the_path_fails(tmp_path, capsys):
-    loops = {"ss": loop_text("ss", [68.9, 50.9, 86.7, 65.7], path=False)}
-    assert_fails(make_stage(tmp_path, loops=loops), capsys, "worst path's report is missing")
+    loops = {"ss": loop_text("ss", LOOP_SLACKS["ss"][0], paths=())}
+    assert_fails(make_stage(tmp_path, loops=loops), capsys, "the worst setup path's report is missing")
 
 
 def test_loop_report_of_the_wrong_corner_fails(tmp_path, capsys):
-    loops = {"ff": loop_text("ss", [429.2, 423.7, 433.7, 427.5])}
+    loops = {"ff": loop_text("ss", LOOP_SLACKS["ff"][0], LOOP_SLACKS["ff"][1])}
     assert_fails(make_stage(tmp_path, loops=loops), capsys, "not at corner ff")
 
 
 def test_loop_report_cut_inside_a_line_fails(tmp_path, capsys):
-    text = loop_text("ss", [68.9, 50.9, 86.7, 65.7])
+    text = loop_text("ss", LOOP_SLACKS["ss"][0])
     loops = {"ss": text[:text.index("bank 3:") + 20]}
     assert_fails(make_stage(tmp_path, loops=loops), capsys, "unparsed line 'bank 3: 45 S registe'")
 
 
 def test_loop_report_disagreeing_with_its_path_fails(tmp_path, capsys):
-    text = loop_text("ss", [68.9, 50.9, 86.7, 65.7]).replace("50.9   slack (MET)", "20.0   slack (MET)")
-    assert_fails(make_stage(tmp_path, loops={"ss": text}), capsys, "differs from bank 1's 50.9 ps")
+    text = loop_text("ss", LOOP_SLACKS["ss"][0]).replace("50.9   slack (MET)", "20.0   slack (MET)")
+    assert_fails(make_stage(tmp_path, loops={"ss": text}), capsys, "worst setup path slack 20.0 ps differs from bank 1's 50.9 ps")
