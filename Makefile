@@ -98,10 +98,15 @@ include tools/unit_sim.mk
 check:
 	scripts/check.sh
 
-# Picture of the README, scaled down from the final stage's
+# Picture of the README, drawn from the ECO stage at the README's width:
+# macros by kind and the reserved M7 bands over pale routing
 .PHONY: readme-picture
-readme-picture: $(FINAL_DB)
-	magick $(FINAL_DIR)/dwb.png -resize 640x -colors 128 -strip PNG8:doc/images/dwb_routed.png
+readme-picture: $(ECO_DB)
+	klayout -zz -r flow/readme_picture.py -rd def_file=$(ECO_DIR)/dwb.def -rd png_file=$(ECO_DIR)/readme.png \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ECO_DIR)/readme_picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/readme_picture.log; exit 1; }
+	@grep -E "^macros|^M7 bands|^wrote" $(ECO_DIR)/readme_picture.log
+	magick $(ECO_DIR)/readme.png -colors 64 -strip PNG8:doc/images/dwb_routed.png
 
 # Whole sign-off of the built block, then the project's own checks. Every
 # step runs, and the target fails if any of them fails.

@@ -1,0 +1,129 @@
+# Picture of a routed dwb layout for the README: macros by kind and the
+# reserved M7 bands over the signal routing, drawn pale
+#   klayout -zz -r flow/readme_picture.py -rd def_file=DEF -rd png_file=PNG -rd platform=DIR [-rd width=640]
+
+import os
+import re
+import sys
+
+import pya
+
+
+def fail(message):
+    # KLayout turns sys.exit into a silent return, so the exit status is set directly
+    print(message, file=sys.stderr, flush=True)
+    os._exit(1)
+
+
+# Macro kinds by instance name, with fill and frame colours
+MACRO_KINDS = (
+    ("line-buffer banks", re.compile(r"^u_line_buffer\."), 0x3b6fd4, 0x1c3f8a),
+    ("kernel bank", re.compile(r"^u_kernel_store\."), 0x9b59b6, 0x5b2c6f),
+    ("accumulator banks", re.compile(r"^g_accumulator\["), 0x27a05a, 0x145a32),
+    ("result banks", re.compile(r"^u_result_buffer\."), 0xd0392b, 0x7b1d15),
+)
+MACRO_COUNT = 15
+BAND_COLOUR = 0xee8a12
+ROUTING_COLOUR = 0xc8c8c8
+M7_COLOUR = 0x707070
+SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6")
+
+# Layout: the DEF with signal and supply wiring on layers of their own
+lef_dir = os.path.join(platform, "lef")
+lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
+lefs += [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
+macro_lefs = {name: os.path.join(lef_dir, f"{name}.lef") for name in ("fakeram_256x64", "fakeregfile_128x64")}
+for path in lefs + list(macro_lefs.values()):
+    if not os.path.isfile(path):
+        fail(f"missing LEF {path}")
+
+config = pya.LEFDEFReaderConfiguration()
+config.lef_files = lefs + list(macro_lefs.values())
+config.read_lef_with_def = False
+config.produce_blockages = True
+config.produce_via_geometry = False
+config.produce_pins = False
+config.produce_lef_pins = False
+config.produce_labels = False
+config.produce_obstructions = False
+config.produce_inst_names = True
+config.special_routing_datatype = 1
+config.create_other_layers = True
+options = pya.LoadLayoutOptions()
+options.lefdef_config = config
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+layers = {layout.get_info(index).name: index for index in layout.layer_indexes()
+          if layout.get_info(index).datatype != config.special_routing_datatype}
+print("layers: " + ", ".join(str(layout.get_info(index)) for index in layout.layer_indexes()))
+
+# Macro outlines
+# The macros' LEFs give only a size, so each outline is that box under the
+# instance's placement.
+sizes = {}
+for name, path in macro_lefs.items():
+    with open(path) as text:
+        found = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text.read(), re.MULTILINE)
+    if not found:
+        fail(f"no SIZE in {path}")
+    sizes[name] = pya.Box(0, 0, round(float(found.group(1)) / layout.dbu), round(float(found.group(2)) / layout.dbu))
+kind_layers = [layout.layer(100 + number, 0, kind) for number, (kind, _, _, _) in enumerate(MACRO_KINDS)]
+counts = [0] * len(MACRO_KINDS)
+for inst in top.each_inst():
+    if inst.cell.name not in sizes:
+        continue
+    name = inst.property(1) or ""
+    number = next((number for number, (_, pattern, _, _) in enumerate(MACRO_KINDS) if pattern.match(name)), None)
+    if number is None:
+        fail(f"macro {name} ({inst.cell.name}) is of no known kind")
+    top.shapes(kind_layers[number]).insert(sizes[inst.cell.name].transformed(inst.trans))
+    counts[number] += 1
+print("macros: " + ", ".join(f"{count} {kind}" for count, (kind, _, _, _) in zip(counts, MACRO_KINDS)))
+if sum(counts) != MACRO_COUNT:
+    fail(f"{sum(counts)} macros drawn instead of {MACRO_COUNT}")
+if "M7.BLK" not in layers or top.shapes(layers["M7.BLK"]).is_empty():
+    fail("no M7 blockages in the DEF")
+print(f"M7 bands: {top.shapes(layers['M7.BLK']).size()}")
+
+# View: routing pale, M7 signal wires darker, then the bands and the macros
+# on top, and the bands' edges over all. The bands use a half-tone stipple,
+# which the oversampling blends into a see-through tint.
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.show_layout(layout, False)
+view.max_hier()
+view.clear_layers()
+
+
+def show(index, fill, frame, dither=0, width=0):
+    node = pya.LayerPropertiesNode()
+    node.source_layer_index = index
+    node.fill_color = fill
+    node.frame_color = frame
+    node.dither_pattern = dither
+    node.width = width
+    view.insert_layer(view.end_layers(), node)
+
+
+for layer in SIGNAL_LAYERS + ("M7", "OUTLINE"):
+    if layer not in layers:
+        fail(f"no {layer} shapes in the DEF")
+show(layers["OUTLINE"], 0xffffff, 0x000000, dither=1, width=1)
+for layer in SIGNAL_LAYERS:
+    show(layers[layer], ROUTING_COLOUR, ROUTING_COLOUR)
+show(layers["M7"], M7_COLOUR, M7_COLOUR)
+show(layers["M7.BLK"], BAND_COLOUR, BAND_COLOUR, dither=2)
+for index, (_, _, fill, frame) in zip(kind_layers, MACRO_KINDS):
+    show(index, fill, frame, width=2)
+show(layers["M7.BLK"], BAND_COLOUR, BAND_COLOUR, dither=1, width=1)
+
+die = top.bbox_per_layer(layers["OUTLINE"])
+box = pya.DBox(die.left, die.bottom, die.right, die.top) * layout.dbu
+picture_width = int(width) if "width" in globals() else 640
+picture_height = round(picture_width * box.height() / box.width())
+view.zoom_box(box)
+view.save_image_with_options(png_file, picture_width, picture_height, 0, 3, 0, box, False)
+print(f"wrote {png_file}: {picture_width} x {picture_height} px")
