@@ -111,12 +111,14 @@ readme-picture: $(ECO_DB)
 # Whole sign-off of the built block, then the project's own checks. Every
 # step runs, and the target fails if any of them fails.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
 .PHONY: signoff
 signoff: eco views
 	@status=0; \
-	signoff run signoff/dwb.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/dwb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_layout.py $(ECO_DIR) || status=1; \
+	python3 scripts/check_floorplan.py $(PLACE_DIR)/dwb.def || status=1; \
 	python3 scripts/check_lef.py $(VIEWS_LEF) --bands $(VIEWS_DIR)/m7_bands.txt --def $(ECO_DIR)/dwb.def || status=1; \
-	$(MAKE) --no-print-directory equiv scan-shift reset-x || status=1; \
+	$(MAKE) --no-print-directory equiv scan-shift reset-x unit-accumulator || status=1; \
 	[ $$status -eq 0 ] && echo "make signoff: every step passed" || echo "make signoff: some step FAILED"; \
 	exit $$status

@@ -40,8 +40,9 @@ read_spef $::env(SPEF)
 write_timing_model -library_name dwb_$corner $out_dir/dwb_$corner.lib
 
 # Port paths, to compare with the model
-# The model leaves out the OCV derates, so its arcs come out 5% shorter
-# (late) and longer (early) than these paths.
+# The model's setup and hold arcs carry the OCV derates, but its
+# clock-to-output arcs do not, so these come out 5% shorter (late) and
+# longer (early) than the paths below.
 proc report_ports {file} {
     report_checks -path_delay max -to [all_outputs] -group_path_count 8 -format full_clock_expanded -digits 1 > $file
     report_checks -path_delay min -to [all_outputs] -group_path_count 8 -format full_clock_expanded -digits 1 >> $file
