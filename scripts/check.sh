@@ -1,55 +1,79 @@
 #!/usr/bin/env bash
-# Every check of a landing, in order; prints one summary line and fails if any step fails.
+# Every check of a landing; prints one summary line and fails if any step fails.
 set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+LOGS=build/check
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
 passed=0
 failed=0
 failures=()
+names=()
 
-step() {
+# Steps of a group run side by side, each into its own log, which is
+# printed once the whole group has ended.
+start() {
   local name=$1
   shift
+  names+=("$name")
   echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAILED in $((SECONDS - start)) s"
-  fi
+  (
+    begin=$SECONDS
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+      echo "=== $name: passed in $((SECONDS - begin)) s" >> "$LOGS/$name.log"
+      touch "$LOGS/$name.passed"
+    else
+      echo "=== $name: FAILED in $((SECONDS - begin)) s" >> "$LOGS/$name.log"
+    fi
+  ) &
 }
 
-# Reference model and the project's own checkers
-step model python3 -m pytest -q tests
+finish() {
+  wait
+  for name in "${names[@]}"; do
+    cat "$LOGS/$name.log"
+    if [ -e "$LOGS/$name.passed" ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+  names=()
+}
 
-# Specification's limits, design rules, testbench, coverage and mutants on the RTL
-step signoff-rtl signoff run signoff/dwb.toml --only lock,design,bench,coverage,mutants --out build/signoff/rtl
+# Reference model and checker tests, the RTL's sign-off checks (limits,
+# design rules, testbench, coverage, mutants) and the full-size flow
+# through detailed routing and the ECO stage
+start model python3 -m pytest -q tests
+start signoff-rtl signoff run signoff/dwb.toml --only lock,design,bench,coverage,mutants --out build/signoff/rtl
+start layout make eco THREADS="$THREADS"
+finish
 
-# Full-size flow through detailed routing and the ECO stage
-step layout make eco THREADS="$THREADS"
+# Constraints and taps of the placed block in every mode and corner
+start signoff-early signoff run signoff/dwb.toml --early build/dwb/place/dwb.def --out build/signoff/early
 
 # Constraints, macros, supplies, routing and slack of the routed block. An
 # open item fails here unless signoff/pending lists it.
-step signoff-layout signoff run signoff/dwb.toml --only constrained,exceptions,sdc,macros,grid,placement,routing,slack \
+start signoff-layout signoff run signoff/dwb.toml --only constrained,exceptions,sdc,macros,grid,placement,routing,slack \
   --out build/signoff/layout -j 4
 
 # The last netlist against the RTL
-step equiv make equiv
+start equiv make equiv
 
 # Targets that sign-off does not measure
-step layout-targets python3 scripts/check_layout.py build/dwb/eco
-step floorplan python3 scripts/check_floorplan.py build/dwb/place/dwb.def
+start layout-targets python3 scripts/check_layout.py build/dwb/eco
+start floorplan python3 scripts/check_floorplan.py build/dwb/place/dwb.def
 
 # Accumulator bank alone, at every same-address distance, and on broken copies
-step unit make unit-accumulator unit-selftest
+start unit make unit-accumulator unit-selftest
 
 # Scan chains and reset on the routed netlist, and their checks on broken inputs
-step gate-level make scan-shift reset-x
-step gate-selftest make gate-selftest
+start gate-level make scan-shift reset-x
+start gate-selftest make gate-selftest
+finish
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
