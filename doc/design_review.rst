@@ -4,7 +4,8 @@ Leven-DWB design review
 
 Before design work the architecture was checked by engineers who had no part
 in it, each fault with a concrete case worked step by step. Rows 1 to 10 are
-those faults, and rows 11 to 14 were found while the design was detailed.
+those faults, rows 11 to 14 were found while the design was detailed, and
+rows 15 to 17 in a review of the signed-off block.
 The design described in Leven-DWB specification carries every fix. The status
 column gives the state after the whole sign-off run on route-5 (see the run
 table): a run named there passed.
@@ -165,3 +166,34 @@ table): a run named there passed.
        taken to land on the straps under a 20 um pad.
      - sign-off IR check in the whole run (``runs/first_ir.rst``)
      - passes on route-5 (see row 10)
+   * - 15
+     - The IR analysis fed ``VDD`` at three bumps in one row, the phase at
+       which the 100 um bump grid is centred on the die. At phase (0.25,
+       0.875) of the pitch only two ``VDD`` bumps land on the block, and
+       the route-5 grid dropped 4.07% (``VSS`` 3.83% at the same geometry).
+     - IR limit missed at other placements
+     - M5 and M6 straps every 2.16 um (M5 0.216 um wide), M8 and M9 straps
+       0.496 um wide and 0.04 um apart (46% of each layer for each net).
+       Sign-off feeds the block at the worst phase found.
+     - sign-off IR check at 18 phases (``runs/bump_phases.rst``) and in the
+       whole run
+     - passes at all 18 phases on route-6, worst 2.77%
+   * - 16
+     - The shift-mode hand-off SDC sourced the sign-off command's helper by
+       its installation path, so it could not be read on another machine.
+     - hand-off unusable
+     - Both hand-off SDCs are written as plain SDC from the routed design.
+     - the views build reads each in a fresh timing session with the
+       hand-off netlist alone, and its self-test fails on a sourced file
+     - passes on route-6
+   * - 17
+     - The macros' clock pins come up to 43.3 ps after the registers' mean
+       at SS, with no stated reason or limit.
+     - timing risk on macro reads
+     - Kept: every macro path meets at both corners, and the register-file
+       read into A1, the one check that it tightens, keeps more than the
+       block's worst path. The specification's clocking section gives the
+       paths, and the tree is held to port registers within 20 ps and macro
+       clock pins from 20 ps before to 60 ps after the mean.
+     - ``clocks.rpt`` and ``scripts/check_layout.py`` at every stage
+     - passes on route-6

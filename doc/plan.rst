@@ -814,28 +814,36 @@ Power grid
 The grid runs from M1 to M9:
 
 - M1 and M2 rails along the 0.27 um rows
-- M5 (vertical) and M6 (horizontal) stripes, tied to the macros' M4 supply
-  pins
-- M7 only in the via stacks between M6 and M8, outside the reserved bands
-- M8 (horizontal) and M9 (vertical) straps over the whole block, 2 um wide
-  (the LEF's maximum) in VDD and VSS pairs every 5 um, so that each net
-  covers 40% of both layers
+- M5 (vertical) straps 0.216 um wide and M6 (horizontal) straps 0.288 um
+  wide, a ``VDD`` and ``VSS`` pair every 2.16 um on each layer, which also
+  give every macro several straps of each net over its M4 supply rails
+- M7 straps 0.544 um wide (the widest the kit allows) in pairs every
+  12.288 um, outside the reserved bands
+- M8 (horizontal) and M9 (vertical) straps over the whole block, 0.496 um
+  wide and 0.04 um apart in ``VDD`` and ``VSS`` pairs every 1.072 um, so that
+  each net covers 46% of both layers
 
 The M9 straps are the block's supply pins (``VDD``, ``VSS``). Static IR
 drop must stay within 3% of the supply on each rail, and this level, the only
-one in the project, takes the whole limit. Feeding every M9 strap along its
-length would show about 1% and say little, so the analysis feeds each net
-only under bumps placed like the NPU top's. The bump map is not given yet.
-Until the NPU top gives it, we assume for each net a square grid of bumps
-100 um apart, centred on the die for ``VDD`` and offset by half a pitch in
-both directions for ``VSS``, which puts three ``VDD`` and four ``VSS`` bumps
-on the block. Each bump lands on the M9 straps under a 20 um square pad, and
-the analysis feeds each strap of the bump's net under the pad at points
-2 um apart (``scripts/ir_sources.py`` writes them into the sign-off
-configuration). M8 and M9 have 0.4 ohm a square, so their spreading
-resistance between the bumps sets most of the drop. With the earlier straps
-of 1.6 um every 12.288 um, one feed point a bump gave 9.3% on ``VDD``. The
-run record lists the figures of each step.
+one in the project, takes the whole limit. It covers the path from the M9
+straps under the top's bump pads down to every cell and macro pin. The bump,
+the package and any metal of the top between a bump and the block's straps
+come on top of it.
+
+Feeding every M9 strap along its length would show well under 1% and say
+little, so the analysis feeds each net only under bumps placed like the NPU
+top's. Until the NPU top gives its bump map, we assume for each net a square
+grid of bumps 100 um apart, with ``VSS`` offset from ``VDD`` by half a pitch
+in both directions. Each bump lands on the M9 straps under a 20 um square
+pad, and the analysis feeds each strap of the bump's net under the pad at
+points 2 um apart. The grid's phase against the block differs from one
+instance to the next. At the worst phases only two bumps of a net land on
+the block, in one row, and its far corners lie more than 120 um from both.
+Spreading from those two bumps sets most of the drop, because M8 and M9 have
+0.4 ohm a square and their straps cannot be wider than 0.5 um at this
+spacing. The grid above is therefore denser on M5 and M6 than the kit's
+stock grid. The sign-off configuration feeds the block at the worst phase
+found, and the run record gives the drop at every phase examined.
 
 Cell power comes from the workload run's activity. The macros are counted at
 no less than 3 mW for each 256x64 macro (33 mW for eleven) and 2 mW for each
@@ -861,58 +869,56 @@ pins are taken off before the tree is built. Afterwards each macro gets its
 own buffer beside its pins, fed from the net that drives the nearest leaf
 buffer of the register tree, so a macro sits one buffer below the branch
 point of the registers around it. That buffer and the macro's 25 fF clock
-pin put the macros after the registers. In route-5 (the layout of
-``66de5ed``, rebuilt from ``af94409`` with the same reports) the 19 macro
-clock pins come 10.9 to 43.3 ps after the registers' mean latency of
-319.1 ps at SS, and 4.4 to 25.5 ps after 188.3 ps at FF. The register files
-are the last, about 40 ps after the mean at SS.
+pin put the macros after the registers. In route-6 the 19 macro clock pins
+come 10.4 to 46.0 ps after the registers' mean latency of 328.4 ps at SS,
+and 3.7 to 26.9 ps after 194.2 ps at FF. The register files are the last,
+about 40 ps after the mean at SS.
 
 We keep this late clock because every path through a macro meets at both
 corners, and the one setup check that it brings closer keeps more slack than
 the block's worst path. The table gives the worst slack of each kind of path
-in the same build, with the flow's extracted timing, 5% OCV and the
-uncertainties.
+in route-6, with the flow's extracted timing, 5% OCV and the uncertainties.
 
 +----------------------------------------------+----------+---------+----------+---------+
 | paths (ps)                                   | setup SS | hold SS | setup FF | hold FF |
 +==============================================+==========+=========+==========+=========+
-| registers to SRAMs (address, data, enables)  | 108.3    | 87.5    | 467.3    | 13.3    |
+| registers to SRAMs (address, data, enables)  | 111.5    | 92.6    | 478.1    | 9.8     |
 +----------------------------------------------+----------+---------+----------+---------+
-| registers to register files, write side      | 259.1    | 100.5   | 559.3    | 20.0    |
+| registers to register files, write side      | 251.2    | 105.3   | 556.6    | 21.8    |
 +----------------------------------------------+----------+---------+----------+---------+
-| registers to register files, read address    | 203.7    | 163.9   | 533.8    | 39.8    |
+| registers to register files, read address    | 175.9    | 164.3   | 517.8    | 40.4    |
 | and enable                                   |          |         |          |         |
 +----------------------------------------------+----------+---------+----------+---------+
-| SRAMs to registers (reads)                   | 235.5    | 148.6   | 441.5    | 165.4   |
+| SRAMs to registers (reads)                   | 232.0    | 147.9   | 438.2    | 164.8   |
 +----------------------------------------------+----------+---------+----------+---------+
-| register files to the accumulators' A1       | 37.8     | 181.8   | 288.8    | 192.5   |
+| register files to the accumulators' A1       | 30.9     | 179.8   | 287.3    | 192.3   |
 | registers (reads)                            |          |         |          |         |
 +----------------------------------------------+----------+---------+----------+---------+
-| forwarding loop, S back to S                 | 41.5     | 115.4   | 420.0    | 54.5    |
+| forwarding loop, S back to S                 | 49.4     | 114.2   | 420.3    | 54.8    |
 +----------------------------------------------+----------+---------+----------+---------+
 
 A macro clocked late gives its writes setup slack and takes hold slack from
 them, and does the reverse on its reads, by about its lateness plus the 5%
 derate. Moved to the mean, the register files would give their read into the
-A1 alignment-shift registers about 80 ps at SS instead of 37.8 ps, and their
-writes about 46 ps of hold at FF instead of 20.0 ps, while the SRAM writes
-would fall from 108.3 to about 73 ps of setup. These are estimates from each
+A1 alignment-shift registers about 72 ps at SS instead of 30.9 ps, and their
+writes about 46 ps of hold at FF instead of 21.8 ps, while the SRAM writes
+would fall from 111.5 to about 97 ps of setup. These are estimates from each
 path's own macro latency, without a new tree or repair. The register-file
 read is that one setup check, and it keeps more than the block's worst path
-(19.3 ps at SS, from the A1 chaining register into S, with no macro on it).
-The writes' hold is paid in repair buffers. There are 943 of them before 345
-of the 814 SRAM inputs and 397 before 114 of the 544 register-file write
-inputs. Most of what they cover is the macros' own hold time of 50 ps, and
-the late clock adds about 5 to 27 ps to it at FF. The forwarding loop has no
-macro on it, and its launching and capturing registers share their branch of
-the tree, so their skew comes to 4 ps or less once the common path is
-credited. The macros' latency neither gives to the loop nor takes from it.
+(14.8 ps at SS, into the rounding register of accumulator 2, with no macro
+on it). The writes' hold is paid in repair buffers. There are 889 of them
+before 339 of the 814 SRAM inputs and 366 before 106 of the 544
+register-file write inputs. Most of what they cover is the macros' own hold
+time of 50 ps, and the late clock adds about 5 to 27 ps to it at FF. The
+forwarding loop has no macro on it, and its launching and capturing
+registers share their branch of the tree, so the macros' latency neither
+gives to the loop nor takes from it.
 
 The tree is held to this shape at SS and at FF. Every west and east port
 register must lie within 20 ps of the registers' mean latency, because the
 port budgets count from that mean. Every macro clock pin must lie between
 20 ps before and 60 ps after it. At 60 ps after the mean the register-file
-read would keep about 17 ps at SS, and a macro before the mean by more than
+read would keep about 10 ps at SS, and a macro before the mean by more than
 20 ps has most likely lost its place on the register tree. The clock report
 of each stage (``clocks.rpt``) lists every macro clock pin against the mean,
 and ``scripts/check_layout.py`` fails a stage that leaves these limits.

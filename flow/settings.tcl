@@ -43,17 +43,24 @@ set m7_reserved_tracks 64
 # Power grid
 # M7 repeats every 192 M7 tracks, so each period keeps the same share of M7
 # for signals and for the top. The block's supply pins are its M9 straps.
-# M8 and M9 are 0.4 ohm a square, and with the supply fed only at bumps
-# 100 um apart, their spreading resistance sets the drop: each net covers
-# 43% of both layers. Straps stay under 0.5 um wide, since wider ones need
-# 0.5 to 1 um of spacing in the LEF's table and cover less.
+# Fed only at bumps 100 um apart, at the worst phase two bumps land on the
+# block, and spreading from them sets the drop. M8 and M9 are 0.4 ohm a
+# square. Their straps stay just under 0.5 um wide at 0.04 um spacing, since
+# wider ones need 0.5 to 1 um in the LEF's table, so each net covers 46% of
+# both layers. M5 and M6 straps stand every 2.16 um, as dense as the kit's
+# stock grid for M5 and twice it for M6, and M5 at 0.216 um: they carry a
+# share of the spreading, feed the cells' rails and give each register file
+# four M5 straps of each net over its M4 rails (runs/bump_phases.rst).
 set supply_pitch 12.288
 set m7_strap_offset 1.0
 set m7_strap_width 0.544
 set m7_strap_spacing 1.0
-set top_strap_width 0.48
-set top_strap_spacing 0.08
-set top_strap_pitch 1.12
+set top_strap_width 0.496
+set top_strap_spacing 0.04
+set top_strap_pitch 1.072
+set m5_strap_width 0.216
+set m5_strap_pitch 2.16
+set m6_strap_pitch 2.16
 
 # Placement
 set place_density 0.72
