@@ -871,8 +871,8 @@ buffer of the register tree, so a macro sits one buffer below the branch
 point of the registers around it. That buffer and the macro's 25 fF clock
 pin put the macros after the registers. In route-6 the 19 macro clock pins
 come 10.4 to 46.0 ps after the registers' mean latency of 328.4 ps at SS,
-and 3.7 to 26.9 ps after 194.2 ps at FF. The register files are the last,
-about 40 ps after the mean at SS.
+and 3.7 to 26.9 ps after 194.2 ps at FF. The latest is line-buffer bank 0
+at +46.0 ps, and the register files come about 40 ps after the mean at SS.
 
 We keep this late clock because every path through a macro meets at both
 corners, and the one setup check that it brings closer keeps more slack than

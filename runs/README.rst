@@ -19,6 +19,10 @@ route-2 19f9a2e    ECO       +23.2     0         +4.0   0        0         17,72
 route-3 e415572    ECO       +9.5      0         +6.6   0        0         17,735    `first_signoff.rst`_
 route-4 db338e3    ECO       +19.2     0         +7.7   0        0         17,522    `first_ir.rst`_
 route-5 66de5ed    ECO       +19.3     0         +7.8   0        0         17,506    `second_signoff.rst`_
+grid-1  (working)  ECO       +18.2     0         +9.1   0        0         17,689    `bump_phases.rst`_
+grid-2  (working)  ECO       +14.3     0         +8.9   0        0         17,697    `bump_phases.rst`_
+grid-3  (working)  ECO       +16.0     0         +8.9   0        1         17,694    `bump_phases.rst`_
+route-6 2e00246    ECO       +14.8     0         +8.9   94 adj.  0         17,802    `bump_phases.rst`_
 ======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -38,8 +42,21 @@ bank); it is the CI run of that commit. The mutant runs are recorded in
 .. _first_signoff.rst: first_signoff.rst
 .. _first_ir.rst: first_ir.rst
 .. _second_signoff.rst: second_signoff.rst
+.. _bump_phases.rst: bump_phases.rst
 
 route-5 carries the last RTL change (commit ``cc88ec1``) and the denser M8
 and M9 grid; its whole sign-off runs, the project's own checks and the RTL
 freeze are in `second_signoff.rst`_. The same commit at eight threads gives
 the same DEF byte for byte.
+
+grid-1 to grid-3 and route-6 are the power-grid attempts of
+`bump_phases.rst`_, each a whole flow from the floorplan in a build folder
+of its own (M5 every 2.16 um; then M8 and M9 at 46%; then M6 every 2.7 um;
+route-6 with M6 every 2.16 um and M5 0.216 um wide). Hold there is the
+flow's worst at FF. route-6's global route ends with 94 tracks over the
+adjusted capacity on 82 gcell edges, all of which still have free tracks,
+on M2 (41), M4 (49) and M6 (4). The denser M5 straps' via stacks are the
+likely cause, since route-5 had none. The detailed router leaves no
+marker, and sign-off's routing check passes.
+Area is the ECO stage's design area less the 8,848 um2 of the macros.
+
