@@ -22,7 +22,7 @@ route-5 66de5ed    ECO       +19.3     0         +7.8   0        0         17,50
 grid-1  (working)  ECO       +18.2     0         +9.1   0        0         17,689    `bump_phases.rst`_
 grid-2  (working)  ECO       +14.3     0         +8.9   0        0         17,697    `bump_phases.rst`_
 grid-3  (working)  ECO       +16.0     0         +8.9   0        1         17,694    `bump_phases.rst`_
-route-6 2e00246    ECO       +14.8     0         +8.9   94 adj.  0         17,802    `bump_phases.rst`_
+route-6 2e00246    ECO       +14.8     0         +8.9   94 adj.  0         17,608    `bump_phases.rst`_
 ======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -58,5 +58,6 @@ adjusted capacity on 82 gcell edges, all of which still have free tracks,
 on M2 (41), M4 (49) and M6 (4). The denser M5 straps' via stacks are the
 likely cause, since route-5 had none. The detailed router leaves no
 marker, and sign-off's routing check passes.
-Area is the ECO stage's design area less the 8,848 um2 of the macros.
+Area of the grid rows is the ECO stage's design area less the 8,848 um2 of
+the macros; that of route-6 is sign-off's cell area.
 

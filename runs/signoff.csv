@@ -2,16 +2,16 @@ name,figure,value
 dwb,bench_acc_back_to_back,7040
 dwb,bench_dw_tile_cycles,4356
 dwb,bench_dx_tile_cycles,4133
-dwb,cell_area_um2,17505.5
+dwb,cell_area_um2,17608.2
 dwb,core_area_um2,34989.7
 dwb,die_area_um2,35819
 dwb,excepted_endpoints,2582
 dwb,exceptions,16
-dwb,hold_slack_ns,0.006708
+dwb,hold_slack_ns,0.006804
 dwb,max_delays_ns,10.909
 dwb,period_ns,0.909
-dwb,power_mw,102.207
-dwb,setup_slack_ns,0.025135
+dwb,power_mw,102.79
+dwb,setup_slack_ns,0.02081
 dwb,synth_cells,81653
 dwb,timed_endpoints,108774
-dwb,wire_length_um,703092
+dwb,wire_length_um,718190
