@@ -7,7 +7,7 @@ in it, each fault with a concrete case worked step by step. Rows 1 to 10 are
 those faults, rows 11 to 14 were found while the design was detailed, and
 rows 15 to 17 in a review of the signed-off block.
 The design described in Leven-DWB specification carries every fix. The status
-column gives the state after the whole sign-off run on route-5 (see the run
+column gives the state after the whole sign-off run on route-6 (see the run
 table): a run named there passed.
 
 .. list-table::
@@ -128,7 +128,8 @@ table): a run named there passed.
        (256x64) and 2 mW (128x64).
      - sign-off power and IR run, with feed points and macro power in its
        run record (``runs/first_ir.rst``)
-     - passes on route-5: 2.85% on VDD, 1.88% on VSS
+     - passes on route-6 at the worst bump phase: 2.77% on VDD, 1.40% on
+       VSS (row 15)
    * - 11
      - The block's LEF would have obstructed the M7 tracks reserved for the
        NPU top, so the top could not route its buses over the block.
@@ -137,7 +138,7 @@ table): a run named there passed.
        leaves them open and obstructs the rest of M7.
      - ``scripts/check_lef.py`` on the LEF that ``make views`` writes, and
        its tests on doctored LEFs
-     - passes on route-5: 19 open bands, 1,195 of 3,611 tracks
+     - passes on route-6: 19 open bands, 1,195 of 3,611 tracks
    * - 12
      - With an asynchronously asserted reset ``s_axis_tready`` fell between
        clock edges into the running scratchpad, where some flops could see
@@ -161,11 +162,11 @@ table): a run named there passed.
        12.288 um (13% of each layer for each net) dropped 9.3% on ``VDD``
        and 7.5% on ``VSS``, against 3%.
      - IR limit missed
-     - Pairs of 0.48 um straps every 1.12 um, 43% of each layer for each
-       net, the densest that the LEF's spacing table allows. Each bump is
-       taken to land on the straps under a 20 um pad.
+     - Pairs of narrow straps (now 0.496 um every 1.072 um, 46% of each
+       layer for each net), the densest that the LEF's spacing table
+       allows. Each bump is taken to land on the straps under a 20 um pad.
      - sign-off IR check in the whole run (``runs/first_ir.rst``)
-     - passes on route-5 (see row 10)
+     - passes on route-6 (see rows 10 and 15)
    * - 15
      - The IR analysis fed ``VDD`` at three bumps in one row, the phase at
        which the 100 um bump grid is centred on the die. At phase (0.25,

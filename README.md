@@ -11,43 +11,48 @@ cells and 15 SRAM macros, and it is placed four times at the NPU top.
 
 ![dwb after routing](doc/images/dwb_routed.png)
 
-*Routed layout, run route-5 (commit `66de5ed`, `make readme-picture`):
-line-buffer and kernel banks in three columns at the west, the accumulator
-banks two by two and the result banks to the east. The dark vertical bands
-are the M7 tracks reserved for the NPU top; the supply grid is not drawn.*
+*Routed layout, run route-6 (layout of `2e00246`, `make readme-picture`): the
+eight line-buffer banks (blue) and the kernel bank (purple) stand in three
+columns at the west, the four accumulator banks (green) two by two east of
+the lanes, and the two result banks (red) by the east edge. The orange bands
+are the 19 bands of M7 tracks reserved for the NPU top; the block's own M7
+wires (dark grey) run only between them. The signal routing below M7 is pale
+grey, and the supply grid is not drawn.*
 
-## Targets and results
+## Release 1.0
 
-The block is **signed off**: the whole sign-off run on route-5 (commit
-`c90fd98`, layout of `66de5ed`) ended in `SIGNOFF PASS dwb: 29 passed`, with
-an empty `signoff/pending`, and the project's own checks pass on the same
-build. The figures below come from that run and the one before it on the
-same layout (`506d253`), whose figures it equals.
+The block is **signed off** on route-6 (layout of `2e00246`): the whole
+sign-off run on commit `e86d5bf` ended in `SIGNOFF PASS dwb: 28 passed`, with
+an empty `signoff/pending`, the die-area goal of the frozen outline in, and the
+IR analysis fed at the worst bump phase found. The project's own checks pass
+on the same build. The release run of 1.0 from a clean checkout
+(`make signoff SIGNOFF_ARGS=--release`) has not been run yet; the figures below
+come from the run named in each row.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +25.1 ps worst over modes and corners (sign-off) | route-5, `506d253`, `c90fd98` |
-| hold at SS and FF | 8 ps uncertainty | +6.7 ps worst, at FF (sign-off; shift and func alike) | route-5, `506d253`, `c90fd98` |
-| accumulator forwarding loop at SS | reported separately | +41.5 ps, worst of four banks (flow's extracted timing, `check_layout.py`) | route-5, `66de5ed` |
-| accumulator forwarding loop at FF | reported separately | +420.0 ps, worst of four banks (same) | route-5, `66de5ed` |
-| clock skew and insertion at port registers | within the port budgets | 7.9 ps from the mean at SS (sign-off clocks 16 of 16); latest port register at 326 ps, inside the 472 and 522 ps left by the budgets | route-5, `506d253`, `c90fd98` |
-| dX tile, 32x32x16, back to back | at most 4,400 cycles | 4,133 cycles | route-5 sign-off bench, `506d253` |
-| dW tile, 32x32x16, back to back | at most 4,400 cycles | 4,356 cycles (exactly the issue cycles) | same |
-| back-to-back accumulator updates | at least one | 7,040 in four tiles, at one per cycle with no stall | same |
-| testbench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 99.8% lines, 99.5% branches; 30 of 30 and 19 of 20 caught | route-5, `506d253`, `c90fd98` |
-| standard cells | about 85,000 (ceiling 170,000) | 81,653 synthesized (LANES = 4); 107,536 placed after routing | route-5 |
-| outline | about 3:2, long side west-east, 63% at start, fixed at freeze | die 231.12 x 154.98 um, core 228.96 x 152.82 um; 63.6% at start, 75.3% routed | route-5, `66de5ed` |
-| SLVT share | at most 25% of instances | 7.5% (8,097 of 107,536) | route-5, `66de5ed` |
-| routing | signals M1 to M7, a third of M7 for the top | 1,195 of 3,611 M7 tracks in 19 bands, no signal on them; no overflow; 0 router markers; routing check 6 of 6 | route-5, `506d253`, `c90fd98` |
-| DRC, LVS, equivalence, crossings | clean | drc 3 of 3 (77 of 384 windows), lvs 7 of 7, equiv and rtl pass, crossings 8 of 8, gate-level simulation 24 of 24; the project's own proof of the routed netlist against the RTL passes | route-5, `506d253`, `c90fd98` |
-| power | workload at 909 ps | 102.2 mW at TT (SRAM power from Liberty, above the specification's estimates) | route-5, `506d253`, `c90fd98` |
-| static IR drop | at most 3% per rail, fed at bump-like points | 2.85% VDD, 1.88% VSS, under an assumed 100 um bump grid with 20 um pads | route-5, `506d253`, `c90fd98` |
-| hand-off views | GDS, LEF, netlist, Liberty at SS, TT and FF | built by `make views`; LEF check passes (M7 bands open, pins on their sides) | route-5, `66de5ed` |
+| core clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +20.8 ps worst over modes and corners (sign-off) | route-6, `e86d5bf` |
+| hold at SS and FF | 8 ps uncertainty | +6.8 ps worst, at FF (sign-off) | route-6, `e86d5bf` |
+| forwarding loop at SS, banks 0 to 3 | reported separately | setup +52.5, +64.3, +49.4, +54.7 ps; hold +125.4, +126.8, +119.5, +114.2 ps (flow's extracted timing, `check_layout.py`) | route-6 |
+| forwarding loop at FF, banks 0 to 3 | reported separately | setup +422.0, +426.6, +420.3, +422.0 ps; hold +56.3, +56.4, +58.3, +54.8 ps (same) | route-6 |
+| clock skew and insertion at port registers | within the port budgets | 7.2 ps from the mean at SS (sign-off clocks 16 of 16); latest port register at 335.6 ps at SS, inside the 472 and 522 ps left by the budgets; macro clock pins +10.4 to +46.0 ps after the registers' mean (held to -20 to +60 ps) | route-6, `e86d5bf`, route-6 |
+| dX tile, 32x32x16, back to back | at most 4,400 cycles | 4,133 cycles | route-6, `e86d5bf` |
+| dW tile, 32x32x16, back to back | at most 4,400 cycles | 4,356 (exactly the issue cycles) cycles | route-6, `e86d5bf` |
+| back-to-back accumulator updates | at least one | 7,040 in four tiles, at one per cycle with no stall | route-6, `e86d5bf` |
+| testbench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items; 99.8% lines, 99.5% branches; 30 of 30 and 19 of 20 caught | route-6, `e86d5bf` |
+| standard cells | about 85,000 (ceiling 170,000) | 81,653 synthesized (LANES = 4); 108,995 placed after routing (no fillers or taps) | route-6, `e86d5bf`, route-6 |
+| outline | about 3:2, long side west-east, 63% at start, fixed at freeze (die at most 35,820 um2) | die 231.12 x 154.98 um (35,819 um2), core 228.96 x 152.82 um; 63.6% at start, 75.6% routed | route-6, `e86d5bf`, route-6 |
+| SLVT share | at most 25% of instances | 7.5% (8,201 of 108,995) | route-6 |
+| routing | signals M1 to M7, a third of M7 for the top | 1,195 of 3,611 M7 tracks in 19 bands, no signal on them; 0 router markers; routing check 6 of 6 | route-6, `e86d5bf`, route-6 |
+| DRC, LVS, equivalence, crossings | clean | drc 3 of 3 (77 of 384 windows), lvs 7 of 7, equiv and rtl pass, crossings 8 of 8, gate-level simulation 24 of 24; the project's own proof of the routed netlist against the RTL passes | route-6, `e86d5bf` |
+| power | workload at 909 ps | 102.8 mW at TT (SRAM power from Liberty, above the specification's estimates) | route-6, `e86d5bf` |
+| static IR drop | at most 3% per rail, fed at bump-like points | 2.77% VDD at the worst of 18 phases of an assumed 100 um bump grid (20 um pads), 2.71% VSS at its own worst; the committed configuration feeds the worst phase | bump sweep on route-6, route-6, `e86d5bf` |
+| hand-off views | GDS, LEF, netlist, Liberty at SS, TT and FF, SDC of both modes | built by `make views`; LEF check passes; both SDCs read cleanly in a fresh timing session; each model within 8 ps of the flat block at every port (worst 7.65 ps, a hold at SS) | route-6, `e86d5bf` |
 
-The run names are those of [runs/README.rst](runs/README.rst), and the
-records of route-5 are [runs/first_ir.rst](runs/first_ir.rst) and
-[runs/second_signoff.rst](runs/second_signoff.rst). SRAM timing and power rest
-on typical-only abstract models and are estimates.
+The run names are those of [runs/README.rst](runs/README.rst), and the records
+are [runs/bump_phases.rst](runs/bump_phases.rst) and [runs/third_signoff.rst](runs/third_signoff.rst), which also gives the CI run
+(24.7 minutes from a fresh clone). SRAM timing
+and power rest on typical-only abstract models and are estimates.
 
 ## What is closed and what is open
 
@@ -57,19 +62,21 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the bit-exact reference model, the
 RTL, the testbench (twelve runs) and the accumulator unit bench, the
 constraints of both modes, the flow from synthesis through floorplan, power
-grid, scan, placement, clock tree, routing and ECO to GDS, the hand-off views,
-and the project's own checks (scan shift through every chain, reset from X,
-layout targets, LEF check, equivalence proof), each of which was seen to fail
-on a broken input.
+grid, scan, placement, clock tree, routing and ECO to GDS, the hand-off views
+with the [integration notes](doc/integration.rst), and the project's own
+checks (scan shift through every chain, reset from X, layout and clock-tree
+targets, LEF, hand-off SDC and Liberty model checks, equivalence proof), each
+of which was seen to fail on a broken input.
 
 Open:
 
 - The IR-drop figure rests on an assumed bump map (100 um grid, 20 um pads,
-  phase centred on the die), and `VDD` is 0.15 points from its limit. The NPU
-  top's bump map must confirm it.
-- DRC runs on the 77 windows of the die's 384 that the sign-off command draws.
+  each pad reaching every M9 strap of its net under it), and the worst phase
+  leaves 0.23 points to the limit. The NPU top's bump map must confirm it.
+- DRC runs on the windows of the die that the sign-off command draws, not on
+  the whole die.
 
-Known weaknesses of the verification, kept as listed misses:
+Known weaknesses, kept as listed misses:
 
 - One control mutant of sign-off's draw survives (survivor 92, the clock gate
   of the accumulator's A1 registers held open). It clocks registers whose new
@@ -82,28 +89,43 @@ Known weaknesses of the verification, kept as listed misses:
   RTL checks.
 - The RTL assertions hold only after the first reset; the testbench asserts
   both resets from time zero.
-- Shift-mode and functional hold at FF have only 6.7 ps in hand.
+- Hold at FF has only +6.8 psSHORT in hand.
 - The gate-level scan and reset runs are zero-delay, and the reset run covers
   the idle block only.
+- The Liberty model check allows 8 ps. The `clk` ports agree within 1 ps, so
+  an error of a few ps on a `clk` arc would pass; the largest difference,
+  7.65 ps on the hold of `apb_paddr[0]` at SS, comes from the model's reduced
+  `pclk` input net. The models' early clock-to-output on the APB outputs is
+  about 3 ps later than the flat block's, so hold at the top is that much
+  optimistic there (budgets of 4 ns).
+- The hand-off SDCs take the port budgets' reference from internal register
+  clock pins, so they resolve against the netlist, not against the Liberty
+  models.
+- route-6's global route ends 94 tracks over the adjusted capacity on 82
+  gcell edges that still have free tracks; the detailed router leaves no
+  marker.
 
 ## Using the repository
 
 | command | does |
 |---|---|
-| `make check` | the test command, which CI runs: model and checker unit tests; sign-off of the lock, design rules, testbench, coverage and mutants; the flow through routing and ECO; sign-off's constraint, macro, supply, routing and slack checks on it; the equivalence proof; the layout targets; the accumulator unit bench; the scan shift and reset-from-X runs; and the checks on broken inputs |
-| `make signoff` | rebuilds what is missing, then the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make check` | the test command, which CI runs: model and checker unit tests; sign-off of the lock, design rules, testbench, coverage and mutants; the flow through routing and ECO; the early sign-off on the placed DEF; sign-off's constraint, macro, supply, routing and slack checks on the routed block; the equivalence proof; the layout and clock-tree targets; the accumulator unit bench; the scan shift and reset-from-X runs; and the checks on broken inputs |
+| `make signoff` | rebuilds what is missing, the views among it, then the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--release` for a release, `--record` renews `runs/signoff.csv`) |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `final`, `eco` | the flow stages, each from the saved result of the one before, redone when their inputs' content changes |
-| `make views` | the hand-off views in `build/dwb/views/`: LEF, Liberty at SS, TT and FF, SDC, netlist, SPEF, GDS |
+| `make views` | the hand-off views in `build/dwb/views/`: LEF, Liberty at SS, TT and FF, plain SDC of both modes, netlist, SPEF, GDS, scan chains; with the LEF, SDC and model checks (`views-selftest` runs them on broken copies) |
+| `scripts/ir_phases.sh X:Y ...` | the power and IR-drop checks at other phases of the bump grid, one output folder each |
 | `make bench`, `bench-verilator` | every testbench run in the simulator or in Verilator (`make bench-lanes2` runs a smoke test at two lanes) |
 | `make unit-accumulator`, `scan-shift`, `reset-x`, `equiv` | the project's own checks, one by one; each has a `*-selftest` on broken inputs (`gate-selftest` for the gate-level pair) |
+| `make readme-picture` | the picture above, from the ECO stage |
 
 Build output goes to `build/`, which can be a link to a cache folder.
 
 Tools the project needs: the sign-off command `signoff`; the team's synthesis,
 layout, simulation and equivalence tools, with their versions and the step each
-one runs in [tools/README.rst](tools/README.rst); OpenROAD (pictures), KLayout
-(GDS merge), ImageMagick (the README picture), Verilator, the ASAP7 platform of
-OpenROAD-flow-scripts (`$FLOW_HOME`), and Python 3 with pytest, Tcl and bc.
+one runs in [tools/README.rst](tools/README.rst); OpenROAD's `sta` (hand-off SDC
+and model checks), KLayout (GDS merge and the README picture), ImageMagick (the
+picture's colours), Verilator, the ASAP7 platform of OpenROAD-flow-scripts
+(`$FLOW_HOME`), and Python 3 with pytest, Tcl and bc.
 
 ## Where things are
 
@@ -115,6 +137,6 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and Python 3 with pytest, Tcl and bc.
 | `constraints/` | one SDC per mode (`func`, `shift`), the flow's and the views' |
 | `flow/`, `scripts/` | the layout scripts, the view scripts and the project's own checks |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configuration, the locked limits, the generated feed points of the IR analysis and the open items |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
