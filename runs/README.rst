@@ -23,6 +23,7 @@ grid-1  (working)  ECO       +18.2     0         +9.1   0        0         17,68
 grid-2  (working)  ECO       +14.3     0         +8.9   0        0         17,697    `bump_phases.rst`_
 grid-3  (working)  ECO       +16.0     0         +8.9   0        1         17,694    `bump_phases.rst`_
 route-6 2e00246    ECO       +14.8     0         +8.9   94 adj.  0         17,608    `bump_phases.rst`_
+rel-1.0 f0b45a9    sign-off  +20.8     0         +6.8   94 adj.  0         17,608    `release_1_0.rst`_
 ======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -43,6 +44,7 @@ bank); it is the CI run of that commit. The mutant runs are recorded in
 .. _first_ir.rst: first_ir.rst
 .. _second_signoff.rst: second_signoff.rst
 .. _bump_phases.rst: bump_phases.rst
+.. _release_1_0.rst: release_1_0.rst
 
 route-5 carries the last RTL change (commit ``cc88ec1``) and the denser M8
 and M9 grid; its whole sign-off runs, the project's own checks and the RTL
@@ -60,4 +62,8 @@ likely cause, since route-5 had none. The detailed router leaves no
 marker, and sign-off's routing check passes.
 Area of the grid rows is the ECO stage's design area less the 8,848 um2 of
 the macros; that of route-6 is sign-off's cell area.
+
+rel-1.0 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+the release commit: the same layout as route-6, judged by the whole sign-off
+run (its WNS and hold are sign-off's, the other rows' the flow's).
 

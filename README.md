@@ -21,37 +21,40 @@ grey, and the supply grid is not drawn.*
 
 ## Release 1.0
 
-The block is **signed off** on route-6 (layout of `2e00246`): the whole
-sign-off run on commit `e86d5bf` ended in `SIGNOFF PASS dwb: 28 passed`, with
-an empty `signoff/pending`, the die-area goal of the frozen outline in, and the
-IR analysis fed at the worst bump phase found. The project's own checks pass
-on the same build. The release run of 1.0 from a clean checkout
-(`make signoff SIGNOFF_ARGS=--release`) has not been run yet; the figures below
-come from the run named in each row.
+Release 1.0 is commit `f0b45a9`, and it is **signed off**. From a clean
+checkout with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
+built the flow, the ECO stage and the hand-off views, ran the whole sign-off
+with the release bars and the project's own checks, and ended in
+`SIGNOFF PASS dwb: 29 passed` with `signoff/pending` empty and every own check
+passing (51 minutes, [runs/release_1_0.rst](runs/release_1_0.rst)). Its layout
+is route-6, the same DEF byte for byte as the recorded run on `e86d5bf`. Every
+figure below comes from that release run unless its row names route-6, whose
+figures come from the flow's own reports of the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +20.8 ps worst over modes and corners (sign-off) | route-6, `e86d5bf` |
-| hold at SS and FF | 8 ps uncertainty | +6.8 ps worst, at FF (sign-off) | route-6, `e86d5bf` |
+| core clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +20.8 ps worst over modes and corners (sign-off) | rel-1.0, `f0b45a9` |
+| hold at SS and FF | 8 ps uncertainty | +6.8 ps worst, at FF (sign-off) | rel-1.0, `f0b45a9` |
 | forwarding loop at SS, banks 0 to 3 | reported separately | setup +52.5, +64.3, +49.4, +54.7 ps; hold +125.4, +126.8, +119.5, +114.2 ps (flow's extracted timing, `check_layout.py`) | route-6 |
 | forwarding loop at FF, banks 0 to 3 | reported separately | setup +422.0, +426.6, +420.3, +422.0 ps; hold +56.3, +56.4, +58.3, +54.8 ps (same) | route-6 |
-| clock skew and insertion at port registers | within the port budgets | 7.2 ps from the mean at SS (sign-off clocks 16 of 16); latest port register at 335.6 ps at SS, inside the 472 and 522 ps left by the budgets; macro clock pins +10.4 to +46.0 ps after the registers' mean (held to -20 to +60 ps) | route-6, `e86d5bf`, route-6 |
-| dX tile, 32x32x16, back to back | at most 4,400 cycles | 4,133 cycles | route-6, `e86d5bf` |
-| dW tile, 32x32x16, back to back | at most 4,400 cycles | 4,356 (exactly the issue cycles) cycles | route-6, `e86d5bf` |
-| back-to-back accumulator updates | at least one | 7,040 in four tiles, at one per cycle with no stall | route-6, `e86d5bf` |
-| testbench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items; 99.8% lines, 99.5% branches; 30 of 30 and 19 of 20 caught | route-6, `e86d5bf` |
-| standard cells | about 85,000 (ceiling 170,000) | 81,653 synthesized (LANES = 4); 108,995 placed after routing (no fillers or taps) | route-6, `e86d5bf`, route-6 |
-| outline | about 3:2, long side west-east, 63% at start, fixed at freeze (die at most 35,820 um2) | die 231.12 x 154.98 um (35,819 um2), core 228.96 x 152.82 um; 63.6% at start, 75.6% routed | route-6, `e86d5bf`, route-6 |
+| clock skew and insertion at port registers | within the port budgets | 7.2 ps from the mean at SS (sign-off clocks 16 of 16); latest port register at 335.6 ps at SS, inside the 472 and 522 ps left by the budgets; macro clock pins +10.4 to +46.0 ps after the registers' mean (held to -20 to +60 ps) | rel-1.0, `f0b45a9`, route-6 |
+| dX tile, 32x32x16, back to back | at most 4,400 cycles | 4,133 cycles | rel-1.0, `f0b45a9` |
+| dW tile, 32x32x16, back to back | at most 4,400 cycles | 4,356 cycles (exactly the issue cycles) | rel-1.0, `f0b45a9` |
+| back-to-back accumulator updates | at least one | 7,040 in four tiles, at one per cycle with no stall | rel-1.0, `f0b45a9` |
+| testbench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 bench items; 99.8% lines, 99.5% branches; 30 of 30 and 19 of 20 caught | rel-1.0, `f0b45a9` |
+| standard cells | about 85,000 (ceiling 170,000) | 81,653 synthesized (LANES = 4); 108,995 placed after routing (no fillers or taps) | rel-1.0, `f0b45a9`, route-6 |
+| outline | about 3:2, long side west-east, 63% at start, fixed at freeze (die at most 35,820 um2) | die 231.12 x 154.98 um (35,819 um2), core 228.96 x 152.82 um; 63.6% at start, 75.6% routed | rel-1.0, `f0b45a9`, route-6 |
 | SLVT share | at most 25% of instances | 7.5% (8,201 of 108,995) | route-6 |
-| routing | signals M1 to M7, a third of M7 for the top | 1,195 of 3,611 M7 tracks in 19 bands, no signal on them; 0 router markers; routing check 6 of 6 | route-6, `e86d5bf`, route-6 |
-| DRC, LVS, equivalence, crossings | clean | drc 3 of 3 (77 of 384 windows), lvs 7 of 7, equiv and rtl pass, crossings 8 of 8, gate-level simulation 24 of 24; the project's own proof of the routed netlist against the RTL passes | route-6, `e86d5bf` |
-| power | workload at 909 ps | 102.8 mW at TT (SRAM power from Liberty, above the specification's estimates) | route-6, `e86d5bf` |
-| static IR drop | at most 3% per rail, fed at bump-like points | 2.77% VDD at the worst of 18 phases of an assumed 100 um bump grid (20 um pads), 2.71% VSS at its own worst; the committed configuration feeds the worst phase | bump sweep on route-6, route-6, `e86d5bf` |
-| hand-off views | GDS, LEF, netlist, Liberty at SS, TT and FF, SDC of both modes | built by `make views`; LEF check passes; both SDCs read cleanly in a fresh timing session; each model within 8 ps of the flat block at every port (worst 7.65 ps, a hold at SS) | route-6, `e86d5bf` |
+| routing | signals M1 to M7, a third of M7 for the top | 1,195 of 3,611 M7 tracks in 19 bands, no signal on them; 0 router markers; routing check 6 of 6 | rel-1.0, `f0b45a9`, route-6 |
+| DRC, LVS, equivalence, crossings | clean | drc 3 of 3 (77 of 384 windows), lvs 7 of 7, equiv and rtl pass, crossings 8 of 8, gate-level simulation 24 of 24; the project's own proof of the routed netlist against the RTL passes | rel-1.0, `f0b45a9` |
+| power | workload at 909 ps | 102.8 mW at TT (SRAM power from Liberty, above the specification's estimates) | rel-1.0, `f0b45a9` |
+| static IR drop | at most 3% per rail, fed at bump-like points | 2.77% VDD at the worst of 18 phases of an assumed 100 um bump grid (20 um pads), 2.71% VSS at its own worst; the committed configuration feeds the worst phase | bump sweep on route-6, rel-1.0, `f0b45a9` |
+| hand-off views | GDS, LEF, netlist, Liberty at SS, TT and FF, SDC of both modes | built by `make views`; LEF check passes; both SDCs read cleanly in a fresh timing session; each model within 8 ps of the flat block at every port (worst 7.65 ps, a hold at SS) | rel-1.0, `f0b45a9` |
 
 The run names are those of [runs/README.rst](runs/README.rst), and the records
-are [runs/bump_phases.rst](runs/bump_phases.rst) and [runs/third_signoff.rst](runs/third_signoff.rst), which also gives the CI run
-(24.7 minutes from a fresh clone). SRAM timing
+are [runs/bump_phases.rst](runs/bump_phases.rst), [runs/third_signoff.rst](runs/third_signoff.rst)
+(which also gives the CI run, 24.7 minutes from a fresh clone) and
+[runs/release_1_0.rst](runs/release_1_0.rst). SRAM timing
 and power rest on typical-only abstract models and are estimates.
 
 ## What is closed and what is open
