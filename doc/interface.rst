@@ -98,8 +98,8 @@ an error. Every access completes with no wait state, except a DOORBELL write.
 +--------+-----------------+--------+--------------+--------------------------------+
 | offset | name            | access | reset        | contents                       |
 +========+=================+========+==============+================================+
-| 0x000  | ``ID``          | RO     | 0x44570104   | 31:16 0x4457, 15:8 version     |
-|        |                 |        |              | 0x01, 7:0 ``LANES``            |
+| 0x000  | ``ID``          | RO     | 0x44570204   | 31:16 0x4457, 15:8 version     |
+|        |                 |        |              | 0x02, 7:0 ``LANES``            |
 +--------+-----------------+--------+--------------+--------------------------------+
 | 0x004  | ``JOB``         | RW     | 0x00000000   | descriptor (below), all 32     |
 |        |                 |        |              | bits read back as written      |
@@ -125,12 +125,18 @@ an error. Every access completes with no wait state, except a DOORBELL write.
 | 0x01C  | ``JOBS_DONE``   | RO     | 0x00000000   | jobs completed since the APB   |
 |        |                 |        |              | reset, wraps at 2^32           |
 +--------+-----------------+--------+--------------+--------------------------------+
-| 0x020  | ``LAST_CYCLES`` | RO     | 0x00000000   | ``clk`` cycles of the last     |
-|        |                 |        |              | completed job from its start   |
-|        |                 |        |              | to done, 20 bits, saturating   |
+| 0x020  | ``LAST_CYCLES`` | RO     | 0x00000000   | length of the last completed   |
+|        |                 |        |              | job's span in ``clk`` cycles,  |
+|        |                 |        |              | 20 bits, saturating            |
++--------+-----------------+--------+--------------+--------------------------------+
+| 0x024  | ``STALLS``      | RO     | 0x00000000   | 15:0 input wait, 31:16 output  |
+|        |                 |        |              | wait, each in ``clk`` cycles   |
+|        |                 |        |              | of that span, saturating at    |
+|        |                 |        |              | 0xFFFF                         |
 +--------+-----------------+--------+--------------+--------------------------------+
 
-``ID`` reads 0x44570102 in a build with two lanes. Unlisted bits of the
+``ID`` reads 0x44570202 in a build with two lanes. Release 1.0 reads
+version 0x01 and has no ``STALLS``, so its address 0x024 reads 0. Unlisted bits of the
 other registers read 0. A
 hardware event that sets a W1C bit in the same ``pclk`` cycle as a write
 clears it leaves the bit set. ``STATUS`` follows the core through
@@ -197,7 +203,7 @@ doorbell adds the descriptor to the queue, and a job's entry frees when the
 job is done. Jobs run in queue order. A job starts when the sequencer takes
 it up, which is when the job before it has issued its last operation, or,
 for a drain or clear, when the last accumulator update before it has been
-written. ``LAST_CYCLES`` counts from that start to done.
+written.
 
 Input beats are accepted only for queued jobs, in queue order, so the input
 of the second job can enter while the first runs. ``s_axis_tready`` is low
@@ -212,6 +218,53 @@ accumulates into it.
 The computation of each kind, the numerics and the exact order of the
 accumulator updates are specified in Leven-DWB specification, sections
 Numerics and Schedules.
+
+Job span and stall counts
+-------------------------
+
+``LAST_CYCLES`` and ``STALLS`` describe the last job that completed, over
+one span of ``clk`` edges. A job's span holds every edge at which the job is
+the oldest job in the queue and is not yet done. A job becomes the oldest
+at the first edge after the job ahead of it is done, or at the first edge
+after it was queued into an empty queue. The edge at which a job is done
+belongs to no span. Note that the span starts later than the job's start
+above whenever the job ahead of it was still finishing, so issue that
+overlaps the previous job is not counted. ``LAST_CYCLES`` is the number of
+edges in the span.
+
+``STALLS`` counts two kinds of edge in the span. Each condition is taken
+from the ports in the ``clk`` cycle that ends at the edge.
+
++---------------+-------+---------------------------------------------------------+
+| field         | bits  | an edge of the span counts when                         |
++===============+=======+=========================================================+
+| input wait    | 15:0  | ``s_axis_tready`` is 1, ``s_axis_tvalid`` is 0, and     |
+|               |       | fewer of the job's own input beats have transferred     |
+|               |       | than the table above gives for it                       |
++---------------+-------+---------------------------------------------------------+
+| output wait   | 31:16 | ``m_axis_tvalid`` is 1 and ``m_axis_tready`` is 0       |
++---------------+-------+---------------------------------------------------------+
+
+An edge can count in both fields, and each field stops at 0xFFFF. Beats of
+the job that transferred before its span began count as transferred, but
+the edges before the span are not counted. A drain or a clear expects no
+input, so its input wait is always 0, and a kernel load counts input wait
+until its ninth beat has transferred. The output wait counts whatever beat
+is waiting, whichever job it belongs to. Low ``s_axis_tready`` is never
+counted, since that wait is the block's own. Each field is therefore at most
+``LAST_CYCLES`` while ``LAST_CYCLES`` is below its limit.
+
+For example, take a kernel load queued alone, whose source holds
+``s_axis_tvalid`` high from before the doorbell except for 5 cycles between
+beats 3 and 4, in which ``s_axis_tready`` stays 1. It reports ``STALLS`` =
+0x00000005, and 0 without the gap. A dX tile whose output is held by
+``m_axis_tready`` = 0 for 70,000 cycles reports 0xFFFF in bits 31:16.
+
+Both registers are loaded from one status transfer, in the ``pclk`` cycle
+that sets ``IRQ_STATUS`` bit 0. When several jobs are done before a
+transfer can start, both describe the last of them. An APB reset sets both
+to 0. A core reset alone leaves both unchanged. The job that it cuts is
+never reported, and the next job's counts start from 0.
 
 
 Input stream
@@ -307,8 +360,8 @@ Interrupts
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, a level on ``pclk``.
 ``IRQ_STATUS`` bit 0 is set each time the APB side learns that one or more
 jobs are done, and bit 1 each time an event sets an ``ERROR`` bit. Software
-clears both by writing 1. ``JOBS_DONE`` and ``LAST_CYCLES`` are updated in
-the same ``pclk`` cycle as bit 0.
+clears both by writing 1. ``JOBS_DONE``, ``LAST_CYCLES`` and ``STALLS`` are
+updated in the same ``pclk`` cycle as bit 0.
 
 
 Resets
@@ -325,8 +378,9 @@ must run during a reset.
 |                    | after ``rst_n`` falls, then enters reset on one edge.   |
 |                    | From that edge ``s_axis_tready`` and ``m_axis_tvalid``  |
 |                    | are 0, and queued and running jobs, write queues,       |
-|                    | lanes, accumulator chaining state, the output FIFO and  |
-|                    | the core half of the command crossing are cleared. SRAM |
+|                    | lanes, accumulator chaining state, the running job's    |
+|                    | stall counts, the output FIFO and the core half of the  |
+|                    | command crossing are cleared. SRAM                      |
 |                    | contents are kept, so kernels and accumulator slots     |
 |                    | touched by a lost job must be reloaded or cleared.      |
 |                    | Registers are untouched. ``STATUS.core_ready`` reads 0  |
@@ -441,6 +495,11 @@ follows.
 +----------------------------------+---------------------------------------------------+
 | register read while a counter or | Returns the value before or after the change,     |
 | status bit changes               | free.                                             |
++----------------------------------+---------------------------------------------------+
+| ``LAST_CYCLES`` and ``STALLS``   | Each read returns its own register. A report that |
+| read in two accesses             | lands between the reads makes them describe two   |
+|                                  | different jobs, so software reads ``JOBS_DONE``   |
+|                                  | before and after to tell.                         |
 +----------------------------------+---------------------------------------------------+
 | W1C write and a hardware set in  | The bit stays set.                                |
 | the same cycle                   |                                                   |

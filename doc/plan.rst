@@ -1013,3 +1013,103 @@ after reset, and a report of the accumulator loop's setup and hold slack at
 SS and FF. CI runs a script that holds the placed design to this floorplan
 (utilization, keep-outs, pin sides, macro orientation, chains and routing
 layers).
+
+
+Release 1.1 by functional ECO
+=============================
+
+Release 1.1 adds the ``STALLS`` register and reads version 0x02 in ``ID``
+(Leven-DWB interface, section Job span and stall counts). Release 1.0's RTL
+and scripts stay as they are, so that ``make`` still builds its database.
+The change is an ECO on that database. The RTL and testbench changes are
+patches in ``eco/``, applied to a copy in the build folder.
+
+Logic
+-----
+
+A new unit, ``dwb_stall_count``, sits beside the sequencer in the core
+domain. The counts must cover exactly the edges that the sequencer's cycle
+counter covers, which are the edges at which the oldest entry is valid and
+not popped. The port terms arrive late (``s_axis_tvalid`` with 410 ps of
+input delay on the west edge, ``m_axis_tready`` with 360 ps on the east), so
+each one is registered first and counted one edge later.
+
++------------------+-----------------------------------------------------------+
+| flop             | loaded at every edge with                                 |
++==================+===========================================================+
+| ``input_idle``   | ``s_axis_tready & ~s_axis_tvalid & head_input_owed``      |
++------------------+-----------------------------------------------------------+
+| ``output_held``  | ``m_axis_tvalid & ~m_axis_tready``                        |
++------------------+-----------------------------------------------------------+
+| ``span``         | oldest entry valid and not popped (the cycle counter's    |
+|                  | own increment condition, without its saturation)          |
++------------------+-----------------------------------------------------------+
+| ``input_wait``   | 0 when ``job_done``, else +1 when ``span`` and            |
+| (16 bits)        | ``input_idle``, held at 0xFFFF                            |
++------------------+-----------------------------------------------------------+
+| ``output_wait``  | the same with ``output_held``                             |
+| (16 bits)        |                                                           |
++------------------+-----------------------------------------------------------+
+
+``job_done`` is the pop delayed by one edge, so at the edge where it is high
+the counters hold every term of the span and none of the pop edge. The
+crossing's collect register loads them at that edge, beside the cycle
+count. ``head_input_owed`` comes from the input stream: the beats still owed
+by all queued jobs exceed the beat count of the younger entry, where that
+entry's count has been added. Jobs take their beats in queue order, so the
+younger job has received none while the oldest still owes any.
+
+From there the counts follow ``LAST_CYCLES`` through every stage of the
+command crossing, each stage on the clock gate that already loads the cycle
+count: collect (``job_done``), status payload (``send``), the APB report
+register (``status_capture``) and the register itself (``report_valid``).
+The 32 status bits cross under the same four-phase request as
+``status_cycles`` and are listed with it as a qualified crossing. The read
+multiplexer of ``apb_prdata`` gains address 0x024, and ``ID_VERSION``
+becomes 0x02. The change adds 163 flops: 3 term flops and 32 counter flops
+on ``clk``, 32 collect and 32 status flops behind their clock gates, and 32
+report and 32 register flops in the APB domain. Every one resets or loads
+exactly as the cycle count beside it does.
+
+ECO flow
+--------
+
+No tool computes a functional patch, so the ECO script works register by
+register. The patched RTL is synthesized with the same script as release
+1.0, and its netlist is the reference for equivalence. A script compares it
+with release 1.0's synthesized netlist. A register is changed when it is new
+or when the logic cone in front of it differs. For each changed register,
+its cone is copied from the new netlist into release 1.0's final database,
+back to registers, ports, macros and clock gates, which keep their names.
+Gates of the old cones that no longer drive anything are removed.
+
+New flops are placed as scan flops. Each joins the existing chain of its
+domain next to the nearest flop of that domain: the APB flops join the APB
+chain, the core flops the nearest of the other 15. Their clocks come from
+the nearest leaf of the clock net that the new netlist gives them, either
+the core clock or one of the existing gated clocks. No leaf takes more than
+four new sinks, so the latency of the flops already on it moves by less
+than a picosecond.
+
+New cells are first put at the mean of the pins that they connect to and
+then legalized with every start cell locked, so no start cell moves. Timing
+repair then works only on the new cells and nets. The nets whose pins
+changed lose their wiring, incremental global and detailed routing builds
+them again, and the fill cells go back in. The stage is ``eco-1.1`` and has
+its own folder, ``build/dwb/eco-1.1``.
+
+Spare cells
+-----------
+
+Release 1.0 has no spare cells. Release 1.1 places islands of them over the
+core, so that a later fix can be made in metal only. An island holds two
+scan flops, four NAND2, four NOR2, four inverters, one two-input mux and two
+buffers, all of drive 1 or 2, and one tie-low cell that holds every spare
+input at 0. Spare outputs are left open. The islands sit on a grid of
+5 columns by 3 rows over the core, about 46 um by 52 um apart, which
+puts every standard cell within about 35 um of an island. An island whose
+grid point falls on a macro or its halo goes to the nearest free rows.
+Spare cells are placed with every other cell locked, so no start cell moves.
+They carry ``dont_touch`` so that repair never resizes or removes them, and
+their inputs are constant, so timing never sees a path through them. Spare
+flops are left off the clock tree and off the scan chains.
