@@ -81,12 +81,63 @@ $(BUILD)/keys/final: $(ROUTE_DB) FORCE
 $(BUILD)/keys/eco: $(FINAL_DB) FORCE
 	$(call write_key,$(FINAL_DB) $(LAYOUT_SDC) $(FLOW_SETUP) flow/eco.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py flow/shift_report.tcl tools/flow.mk,)
 
+# Release 1.1: a functional ECO on release 1.0's final database
+# The RTL and testbench stay frozen. Their patches in eco/ are applied to a
+# copy, the copy is synthesized as release 1.0 was, and the ECO stage copies
+# the changed logic from that netlist into the database.
+ECO11_PATCHES := eco/rtl.patch eco/tb.patch
+ECO11_NEW_RTL := rtl/dwb_stall_count.sv
+ECO11_SRC := $(BUILD)/eco-1.1-src
+ECO11_SYNTH_DIR := $(BUILD)/eco-1.1-synth
+ECO11_DIR := $(BUILD)/eco-1.1
+ECO11_RTL_FILES := $(ECO11_SRC)/rtl/dwb_pkg.sv \
+	$(addprefix $(ECO11_SRC)/,$(sort $(filter-out rtl/dwb_pkg.sv,$(RTL_FILES)) $(ECO11_NEW_RTL)))
+ECO11_SYNTH_NETLIST := $(ECO11_SYNTH_DIR)/dwb.v
+ECO11_PATCH := $(ECO11_SYNTH_DIR)/patch.tcl
+ECO11_DB := $(ECO11_DIR)/dwb.odb
+KIT_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+KIT_LOGIC_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+
+.PHONY: eco-1.1-src eco-1.1-synth eco-1.1
+
+eco-1.1-src: $(ECO11_SRC)/applied
+eco-1.1-synth: $(ECO11_SYNTH_NETLIST)
+eco-1.1: $(ECO11_DB)
+
+$(BUILD)/keys/eco-1.1-src: FORCE
+	$(call write_key,$(RTL_FILES) $(shell find tb -type f | sort) $(ECO11_PATCHES),)
+
+$(ECO11_SRC)/applied: $(BUILD)/keys/eco-1.1-src
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	for patch in $(ECO11_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch > $(@D)/$$(basename $$patch .patch).log || exit 1; \
+	done
+	sha256sum $(ECO11_PATCHES) > $@
+
+$(BUILD)/keys/eco-1.1-synth: $(ECO11_SRC)/applied FORCE
+	$(call write_key,$(ECO11_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/eco.mk,LANES=$(LANES))
+
+# Cells and connections of the patch, from the two synthesized netlists
+$(ECO11_PATCH): $(ECO11_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --base $(SYNTH_NETLIST) --new $(ECO11_SYNTH_NETLIST) --lef $(KIT_LEF) \
+	    --liberty $(KIT_LOGIC_LIBERTY) --tcl $@ --report $(ECO11_SYNTH_DIR)/cones.rpt
+
+$(BUILD)/keys/eco-1.1: $(ECO_DB) $(ECO11_PATCH) FORCE
+	$(call write_key,$(ECO_DB) $(ECO_DIR)/scan_chains.txt $(ECO11_PATCH) $(LAYOUT_SDC) $(FLOW_SETUP) flow/eco_functional.tcl \
+	    flow/eco_spares.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py \
+	    flow/shift_report.tcl tools/eco.mk,)
+
 FORCE:
 
 clean:
 	rm -rf $(BUILD)
 
 include tools/flow.mk
+include tools/eco.mk
 include tools/views.mk
 -include tools/sim.mk
 include tools/gate_sim.mk

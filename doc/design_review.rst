@@ -5,7 +5,10 @@ Leven-DWB design review
 Before design work the architecture was checked by engineers who had no part
 in it, each fault with a concrete case worked step by step. Rows 1 to 10 are
 those faults, rows 11 to 14 were found while the design was detailed, and
-rows 15 to 17 in a review of the signed-off block.
+rows 15 to 17 in a review of the signed-off block. Rows 18 to 28 come from
+a review of release 1.1's change (the ``STALLS`` register and its ECO),
+made on its specification and ECO plan before the patch was written, by
+engineers who had no part in it.
 The design described in Leven-DWB specification carries every fix. The status
 column gives the state after the whole sign-off run on route-6 (see the run
 table): a run named there passed.
@@ -198,3 +201,109 @@ table): a run named there passed.
        clock pins from 20 ps before to 60 ps after the mean.
      - ``clocks.rpt`` and ``scripts/check_layout.py`` at every stage
      - passes on route-6
+   * - 18
+     - The specified span ended when the job was done. A dX tile or drain
+       frees its queue entry two edges after its last beat (``last_sent``
+       and ``finished`` are both registered), and the cycle counter runs
+       to that edge. With ``m_axis_tready`` low across a dX-to-dX
+       boundary the two definitions split the waits differently, and
+       ``LAST_CYCLES`` differed by 2.
+     - wrong result (specification against the frozen RTL)
+     - The span is specified by the freeing of the queue entry, with the
+       lag of two edges after the last beat for a dX tile or drain. The
+       RTL already worked so.
+     - bench: exact ``STALLS`` for jobs behind a dX tile or drain with
+       back-pressure at the boundary
+     - open until the release 1.1 run
+   * - 19
+     - ``head_input_owed`` compared against the younger entry's beat
+       count for one cycle after each pop, when the freed entry is still
+       marked as counted. Two kernel loads back to back, the second owing
+       4 beats, lost the second's first input wait.
+     - wrong result
+     - The younger entry's count is used only while that entry is valid.
+     - bench: back-to-back loads with source gaps at the boundary
+     - open until the release 1.1 run
+   * - 20
+     - What a core reset does to a status transfer in flight was not
+       specified. A transfer whose request was raised can be taken after
+       the core reset began, or lost.
+     - untestable
+     - Specified as free between taken and lost, and collected but unsent
+       jobs as lost.
+     - bench: reset run, core reset in each cycle of a status transfer
+     - open until the release 1.1 run
+   * - 21
+     - The copied cones joined input ports ahead of their port buffers
+       (``s_axis_tvalid``, ``m_axis_tready``, ``apb_paddr``), which the
+       electrical check refuses, and the copied APB read logic loses
+       release 1.0's hold buffers.
+     - sign-off failure
+     - A copied input joins the net after the port buffer. Hold and setup
+       of the new logic are repaired on the extracted first route, with
+       every start cell and net kept.
+     - the ECO stage's reports; sign-off electrical and timing checks
+     - open until the release 1.1 run
+   * - 22
+     - The plan's limit of four new sinks per clock leaf cannot be met on
+       the gated clocks, whose leaves have room for 4 to 24 of the 32 new
+       flops each.
+     - ECO blocked
+     - Groups of up to 16 new flops get copies of the nearest leaf
+       buffer, driven from the same net, and the existing leaves keep
+       their loads.
+     - ECO stage log and ``clocks.rpt``
+     - open until the release 1.1 run
+   * - 23
+     - ``input_idle`` and ``output_held`` are port registers under the 20
+       ps skew rule, but a nearest-leaf clock and a placement at the mean
+       of their pins would pull ``output_held`` far from the east edge.
+     - timing risk
+     - A new flop whose data comes from a port is placed at the gate that
+       feeds it, beside the port logic, and takes a leaf copy there.
+     - ``scripts/check_layout.py`` on the ECO stage
+     - open until the release 1.1 run
+   * - 24
+     - Spare flops are off the chains, and the scan check requires every
+       flop on a chain.
+     - own check failure
+     - The scan check takes the names of the flops allowed off the
+       chains, and only the spare flops are named.
+     - ``make scan-shift`` on the release 1.1 netlist
+     - open until the release 1.1 run
+   * - 25
+     - One tie cell per island drove 33 spare inputs against a fanout
+       limit of 32, and the kit has no two-input mux.
+     - sign-off failure
+     - Two tie cells per island, 17 loads each. An AO22 with an inverter
+       on its select stands in for the mux.
+     - ``scripts/check_spares.py``
+     - open until the release 1.1 run
+   * - 26
+     - Eight of the fifteen island points fall on macros or their halos,
+       and the distance figure did not say how it is measured.
+     - documentation
+     - The plan gives the straight-line distance after legalization,
+       about 36 um, which the spare check measures.
+     - ``scripts/check_spares.py``
+     - open until the release 1.1 run
+   * - 27
+     - A bench that sees only the ports cannot place the span's edges of
+       a job behind a kernel load, dW tile or clear, whose end is
+       internal.
+     - partly untestable
+     - The bench checks ``STALLS`` exactly where the ports fix the span
+       (a job queued alone, a job behind a dX tile or drain, saturation)
+       and by bounds elsewhere, and runs every job kind in the exact
+       cases.
+     - bench runs backpressure, random, errors and model_cases
+     - open until the release 1.1 run
+   * - 28
+     - The plan let a new flop join a chain right after a synchronizer's
+       first stage, and most new core flops would land on one chain.
+     - documentation
+     - Synchronizer flops are passed over, and a new core flop goes to
+       the shortest chain among the flops near it.
+     - ECO stage's chain record (``scan_chains.txt``) and ``make
+       scan-shift``
+     - open until the release 1.1 run

@@ -223,14 +223,18 @@ Job span and stall counts
 -------------------------
 
 ``LAST_CYCLES`` and ``STALLS`` describe the last job that completed, over
-one span of ``clk`` edges. A job's span holds every edge at which the job is
-the oldest job in the queue and is not yet done. A job becomes the oldest
-at the first edge after the job ahead of it is done, or at the first edge
-after it was queued into an empty queue. The edge at which a job is done
-belongs to no span. Note that the span starts later than the job's start
-above whenever the job ahead of it was still finishing, so issue that
-overlaps the previous job is not counted. ``LAST_CYCLES`` is the number of
-edges in the span.
+one span of ``clk`` edges. A job's queue entry frees some edges after the
+job is done, in queue order. The span holds every edge at which the job is
+the oldest in the queue, up to but not including the edge at which its entry
+frees, which belongs to no span. A job becomes the oldest at the first edge
+after the entry ahead of it frees, or at the first edge after it was queued
+into an empty queue. A dX tile or a drain that is the oldest job frees its
+entry two edges after its last beat transfers, so the span takes in the
+edge of that beat and the one after it. For a kernel load, a dW tile and a
+clear that edge is internal. Note that the span starts later than the job's
+start above whenever the job ahead of it was still finishing, so issue
+that overlaps the previous job is not counted. ``LAST_CYCLES`` is the number
+of edges in the span.
 
 ``STALLS`` counts two kinds of edge in the span. Each condition is taken
 from the ports in the ``clk`` cycle that ends at the edge.
@@ -263,8 +267,9 @@ beats 3 and 4, in which ``s_axis_tready`` stays 1. It reports ``STALLS`` =
 Both registers are loaded from one status transfer, in the ``pclk`` cycle
 that sets ``IRQ_STATUS`` bit 0. When several jobs are done before a
 transfer can start, both describe the last of them. An APB reset sets both
-to 0. A core reset alone leaves both unchanged. The job that it cuts is
-never reported, and the next job's counts start from 0.
+to 0. A core reset leaves both as they are, apart from a status transfer
+that was in flight (see Resets). The job that the reset cuts is never
+reported, and the next job's counts start from 0.
 
 
 Input stream
@@ -427,6 +432,12 @@ A reset during a command transfer ends as follows.
 |                                               | abandoned                    | entry was free, |
 |                                               |                              | and runs        |
 +-----------------------------------------------+------------------------------+-----------------+
+
+A core reset also ends the status transfer, which reports done jobs to the
+APB side. Jobs done but not yet sent are lost with the core half of the
+crossing. A transfer whose request was already raised is either taken,
+updating ``JOBS_DONE``, ``LAST_CYCLES``, ``STALLS`` and ``IRQ_STATUS`` bit 0
+as usual, or lost, and which one is free.
 
 Which of the two APB cases happens depends on the synchronizer's timing and
 is free. Software reads ``STATUS`` and ``JOBS_DONE`` to learn the outcome. A

@@ -1056,8 +1056,10 @@ the counters hold every term of the span and none of the pop edge. The
 crossing's collect register loads them at that edge, beside the cycle
 count. ``head_input_owed`` comes from the input stream: the beats still owed
 by all queued jobs exceed the beat count of the younger entry, where that
-entry's count has been added. Jobs take their beats in queue order, so the
-younger job has received none while the oldest still owes any.
+entry is valid and its count has been added. Jobs take their beats in queue
+order, so the younger job has received none while the oldest still owes
+any. The valid term matters for one cycle after each pop, when the freed
+entry's count is still marked as added.
 
 From there the counts follow ``LAST_CYCLES`` through every stage of the
 command crossing, each stage on the clock gate that already loads the cycle
@@ -1081,35 +1083,54 @@ with release 1.0's synthesized netlist. A register is changed when it is new
 or when the logic cone in front of it differs. For each changed register,
 its cone is copied from the new netlist into release 1.0's final database,
 back to registers, ports, macros and clock gates, which keep their names.
-Gates of the old cones that no longer drive anything are removed.
+Where a cone starts at an input port, it joins the net after the port's
+input buffer, as every other load of that port does. Gates of the old cones
+that no longer drive anything are removed.
 
-New flops are placed as scan flops. Each joins the existing chain of its
-domain next to the nearest flop of that domain: the APB flops join the APB
-chain, the core flops the nearest of the other 15. Their clocks come from
-the nearest leaf of the clock net that the new netlist gives them, either
-the core clock or one of the existing gated clocks. No leaf takes more than
-four new sinks, so the latency of the flops already on it moves by less
-than a picosecond.
+New flops are placed as scan flops. A new flop whose data comes from a port
+(``input_idle`` and ``output_held``) is placed beside the logic at that port,
+so that it stays a port register within the tree's 20 ps. Every other new
+cell starts at the mean of the pins that it connects to. All are then
+legalized with every start cell locked, so no start cell moves.
 
-New cells are first put at the mean of the pins that they connect to and
-then legalized with every start cell locked, so no start cell moves. Timing
-repair then works only on the new cells and nets. The nets whose pins
-changed lose their wiring, incremental global and detailed routing builds
-them again, and the fill cells go back in. The stage is ``eco-1.1`` and has
-its own folder, ``build/dwb/eco-1.1``.
+The leaves of the existing trees are left as they are. The four gated
+clocks of the change have room for only 4 to 24 more sinks on their
+leaves, so the new flops get leaf buffers of their own instead. Each group
+of up to 16 new flops, within about 20 um of each other and on one clock,
+takes a copy of the nearest leaf buffer of that clock, driven from the same
+net as the original. Its latency then matches the leaf that it copies,
+and the loads of the existing leaves do not change.
+
+Each new flop joins the existing chain of its own domain, right after a
+flop of that domain near it. The APB flops join the APB chain, and the core
+flops go to the shortest of the nearby core chains, so the chains stay
+balanced. Synchronizer flops are passed over, so no new flop sits between
+the two stages of a synchronizer or on a first stage's output.
+
+The nets whose pins changed lose their wiring, and incremental global and
+detailed routing builds them again. The copied APB read logic loses the
+hold buffers that release 1.0 had on the ``apb_paddr`` paths, so after the
+first route the stage repairs hold and setup on the new logic alone, with
+every start cell and net kept as it is, and routes the repaired nets again.
+The fill cells then go back in. The stage is ``eco-1.1`` and has its own
+folder, ``build/dwb/eco-1.1``.
 
 Spare cells
 -----------
 
 Release 1.0 has no spare cells. Release 1.1 places islands of them over the
 core, so that a later fix can be made in metal only. An island holds two
-scan flops, four NAND2, four NOR2, four inverters, one two-input mux and two
-buffers, all of drive 1 or 2, and one tie-low cell that holds every spare
-input at 0. Spare outputs are left open. The islands sit on a grid of
-5 columns by 3 rows over the core, about 46 um by 52 um apart, which
-puts every standard cell within about 35 um of an island. An island whose
-grid point falls on a macro or its halo goes to the nearest free rows.
-Spare cells are placed with every other cell locked, so no start cell moves.
-They carry ``dont_touch`` so that repair never resizes or removes them, and
-their inputs are constant, so timing never sees a path through them. Spare
-flops are left off the clock tree and off the scan chains.
+scan flops (``SDFHx1``), four NAND2, four NOR2, four inverters, one AO22 and
+two buffers, all of drive 1 or 2, and two tie-low cells that hold every
+spare input at 0, each with at most 17 loads. The kit has no two-input mux,
+so the AO22 with one of the inverters on its select stands in for one.
+Spare outputs are left open. The islands sit on a grid of 5 columns by 3
+rows at the centers of the core's 15 parts, 45.8 um by 50.9 um apart. Eight
+of the points fall on a macro or its halo, and those islands go to the
+nearest free rows. The largest straight-line distance from a standard cell
+to a spare cell is then about 36 um. Spare cells are placed with every other
+cell locked, so no start cell moves. They carry ``dont_touch`` so that
+repair never resizes or removes them, and their inputs are constant, so
+timing never sees a path through them. Spare flops are left off the clock
+tree and off the scan chains, and the scan check of the routed netlist
+allows exactly these flops off the chains.
