@@ -1,9 +1,14 @@
 # Hand-off views of the routed dwb (laypnr), from the ECO stage's results
 
-VIEWS_DIR := $(BUILD)/views
+# VIEWS_STAGE is the folder of the layout stage that the views come from,
+# release 1.0's ECO stage unless a release names another.
+VIEWS_STAGE ?= $(ECO_DIR)
+VIEWS_DB = $(VIEWS_STAGE)/dwb.odb
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SDC := constraints/dwb_views.sdc
-VIEWS_LEF := $(VIEWS_DIR)/dwb.lef
-VIEWS_INPUTS := $(ECO_DB) $(ECO_DIR)/dwb.def $(ECO_DIR)/dwb.spef $(ECO_DIR)/dwb.v $(ECO_DIR)/dwb.gds $(ECO_DIR)/scan_chains.txt
+VIEWS_LEF = $(VIEWS_DIR)/dwb.lef
+VIEWS_KEY = $(BUILD)/keys/$(notdir $(VIEWS_DIR))
+VIEWS_INPUTS = $(VIEWS_DB) $(VIEWS_STAGE)/dwb.def $(VIEWS_STAGE)/dwb.spef $(VIEWS_STAGE)/dwb.v $(VIEWS_STAGE)/dwb.gds $(VIEWS_STAGE)/scan_chains.txt
 VIEWS_CHECKS := scripts/check_sdc.tcl scripts/port_timing.tcl scripts/check_model.py
 VIEWS_CORNERS := ss tt ff
 
@@ -14,20 +19,20 @@ MODEL_TOLERANCE := 8.0
 
 views: $(VIEWS_LEF)
 
-$(BUILD)/keys/views: $(ECO_DB) FORCE
+$(VIEWS_KEY): $(VIEWS_DB) FORCE
 	$(call write_key,$(VIEWS_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_SDC) flow/settings.tcl flow/views.tcl flow/views_sdc.tcl \
 	    flow/views_lef.py scripts/check_lef.py $(VIEWS_CHECKS) tools/views.mk,MODEL_TOLERANCE=$(MODEL_TOLERANCE))
 
 # One session for each corner, so that no model sees another corner's delays
 define views_session
-	STAGE_INPUT=$(ECO_DB) SPEF=$(ECO_DIR)/dwb.spef SDC=$(VIEWS_SDC) FUNC_SDC=$(FUNC_SDC) VIEWS_CORNER=$(1) \
+	STAGE_INPUT=$(VIEWS_DB) SPEF=$(VIEWS_STAGE)/dwb.spef SDC=$(VIEWS_SDC) FUNC_SDC=$(FUNC_SDC) VIEWS_CORNER=$(1) \
 	    STAGE_OUTPUT=$(@D) THREADS=$(THREADS) $(TIMED) -a laypnr -exit flow/views.tcl > $(@D)/views_$(1).log 2>&1 \
 	    || { tail -20 $(@D)/views_$(1).log; exit 1; }
 endef
 
 # Shift constraints as plain SDC, like the functional ones of the SS session
 define shift_sdc_session
-	STAGE_INPUT=$(ECO_DB) SPEF=$(ECO_DIR)/dwb.spef SDC=$(SHIFT_SDC) HANDOFF_SDC=$(@D)/dwb_shift.sdc \
+	STAGE_INPUT=$(VIEWS_DB) SPEF=$(VIEWS_STAGE)/dwb.spef SDC=$(SHIFT_SDC) HANDOFF_SDC=$(@D)/dwb_shift.sdc \
 	    THREADS=$(THREADS) $(TIMED) -a laypnr -exit flow/views_sdc.tcl > $(@D)/views_shift_sdc.log 2>&1 \
 	    || { tail -20 $(@D)/views_shift_sdc.log; exit 1; }
 endef
@@ -59,7 +64,7 @@ endef
 
 # The LEF is moved into place last, once it has passed its check, so that a
 # failed run never leaves a target that looks up to date.
-$(VIEWS_LEF): $(BUILD)/keys/views
+$(VIEWS_LEF): $(VIEWS_KEY)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(call views_session,ss)
 	$(call views_session,tt)
@@ -67,9 +72,9 @@ $(VIEWS_LEF): $(BUILD)/keys/views
 	$(shift_sdc_session)
 	python3 flow/views_lef.py $(@D)/dwb_blocked.lef $(@D)/dwb_shapes.lef $(@D)/m7_bands.txt $(@D)/dwb_open.lef
 	@rm $(@D)/dwb_blocked.lef $(@D)/dwb_shapes.lef
-	python3 scripts/check_lef.py $(@D)/dwb_open.lef --bands $(@D)/m7_bands.txt --def $(ECO_DIR)/dwb.def \
+	python3 scripts/check_lef.py $(@D)/dwb_open.lef --bands $(@D)/m7_bands.txt --def $(VIEWS_STAGE)/dwb.def \
 	    > $(@D)/reports/lef_check.rpt || { cat $(@D)/reports/lef_check.rpt; exit 1; }
-	cp $(ECO_DIR)/dwb.v $(ECO_DIR)/dwb.spef $(ECO_DIR)/dwb.gds $(ECO_DIR)/scan_chains.txt $(@D)/
+	cp $(VIEWS_STAGE)/dwb.v $(VIEWS_STAGE)/dwb.spef $(VIEWS_STAGE)/dwb.gds $(VIEWS_STAGE)/scan_chains.txt $(@D)/
 	$(call sdc_check,$(@D)/dwb_func.sdc,$(@D)/sdc_func) || { tail -20 $(@D)/sdc_func.log; exit 1; }
 	$(call sdc_check,$(@D)/dwb_shift.sdc,$(@D)/sdc_shift) || { tail -20 $(@D)/sdc_shift.log; exit 1; }
 	@mv $(@D)/sdc_func.rpt $(@D)/sdc_shift.rpt $(@D)/reports/
@@ -79,7 +84,7 @@ $(VIEWS_LEF): $(BUILD)/keys/views
 
 # The hand-off checks on broken copies of the views, each of which must fail
 # for the reason given beside it
-SELFTEST_VIEWS := $(VIEWS_DIR)/selftest
+SELFTEST_VIEWS = $(VIEWS_DIR)/selftest
 
 views-selftest: $(VIEWS_LEF)
 	@rm -rf $(SELFTEST_VIEWS) && mkdir -p $(SELFTEST_VIEWS)
