@@ -155,7 +155,7 @@ while {[llength $old_nets]} {
     set busy 0
     set inputs {}
     foreach iterm [$driver getITerms] {
-        if {![$iterm isSignal]} continue
+        if {[$iterm getSigType] in {POWER GROUND}} continue
         set other [$iterm getNet]
         if {$other eq "NULL"} continue
         if {[$iterm isOutputSignal]} {
@@ -188,7 +188,7 @@ proc eco_driver {net} {
 proc connected_points {inst placed} {
     set points {}
     foreach iterm [$inst getITerms] {
-        if {![$iterm isSignal]} continue
+        if {[$iterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [llength [$net getITerms]] > 40} continue
         foreach other [$net getITerms] {
@@ -245,7 +245,10 @@ proc legalize_new_cells {} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $start $name]} continue
-        if {[lrange [dict get $start $name] 0 1] ne [$inst getLocation]} { incr moved }
+        if {[lrange [dict get $start $name] 0 1] ne [$inst getLocation]} {
+            incr moved
+            puts "ECO: start cell $name ([[$inst getMaster] getName]) moved from [lrange [dict get $start $name] 0 1] to [$inst getLocation]"
+        }
         $inst setPlacementStatus [dict get $start_status $name]
     }
     if {$moved} { error "ECO: $moved start cells moved in legalization" }
@@ -319,7 +322,7 @@ foreach group $groups {
         set copy [odb::dbInst_create $block [$best getMaster] eco11_clock_$clock_buffers]
         set leaf [odb::dbNet_create $block eco11_clock_net_$clock_buffers]
         foreach iterm [$best getITerms] {
-            if {![$iterm isSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
             if {[$iterm isOutputSignal]} {
                 [$copy findITerm [[$iterm getMTerm] getName]] connect $leaf
             } else {
@@ -360,6 +363,19 @@ proc clock_port {net} {
     }
 }
 
+proc clock_source {net} {
+    # First clock gate or port above a clock net
+    while {1} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [eco_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+}
+
 set chain_of [dict create]
 set record [open $::env(SCAN_RECORD)]
 foreach line [split [read $record] \n] {
@@ -376,7 +392,7 @@ set candidates [dict create]
 dict for {name chain} $chain_of {
     if {[regexp {stage|sync} $name]} continue
     set other [$block findInst $name]
-    dict lappend candidates [dict get $chain_domain $chain] [list {*}[$other getLocation] $other]
+    dict lappend candidates [dict get $chain_domain $chain] [list {*}[$other getLocation] $other [clock_source [[$other findITerm CLK] getNet]]]
 }
 
 set chain_length [dict create]
@@ -388,10 +404,16 @@ foreach entry $new_flops {
     set domain [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $candidates $domain]} { error "ECO: no scan chain of domain $domain" }
     lassign [$inst getLocation] x y
+    # Flops behind the same clock gate come first, within 60 um, since
+    # their clock arrives with the new flop's and the shift path needs no
+    # hold delay
+    set source [clock_source [[$inst findITerm CLK] getNet]]
     set nearest {}
     foreach candidate [dict get $candidates $domain] {
-        lassign $candidate ox oy other
-        lappend nearest [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+        lassign $candidate ox oy other other_source
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$other_source ne $source} { set distance [expr {$distance + 60 * $dbu}] }
+        lappend nearest [list $distance $other]
     }
     set nearest [lsort -real -index 0 $nearest]
     # Of the flops within 20 um of the nearest one, the one on the shortest chain
@@ -482,6 +504,13 @@ route_changes [list $start $net_pins] $out_dir/reports/rerouted_nets.txt
 routed_parasitics $out_dir
 report_worst_slack -max -digits 1 > $out_dir/reports/first_route.rpt
 report_worst_slack -min -digits 1 >> $out_dir/reports/first_route.rpt
+foreach corner {ss ff} {
+    report_checks -path_delay max -corner $corner -group_path_count 30 -format end -digits 1 >> $out_dir/reports/first_route.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 30 -format end -digits 1 >> $out_dir/reports/first_route.rpt
+}
+report_checks -path_delay max -corner ss -fields {fanout capacitance slew} -digits 1 >> $out_dir/reports/first_route.rpt
+report_checks -path_delay min -corner ff -fields {fanout capacitance slew} -digits 1 >> $out_dir/reports/first_route.rpt
+write_db $out_dir/first_route.odb
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     set new_names [dict create]
     foreach inst [$block getInsts] {
@@ -507,6 +536,9 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
         }
     }
     set before [snapshot]
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
     global_route -start_incremental
     if {[sta::worst_slack_cmd max] < 0} {
         repair_timing -setup -setup_margin 0

@@ -2,6 +2,7 @@
 """Reads the scan chain record of a dwb netlist and writes the shift testbench's chain table."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -54,8 +55,9 @@ def netlist_flops(path):
     return {m.group(2).lstrip("\\"): m.group(1) for m in FLOP_INSTANCE.finditer(text)}
 
 
-def check_coverage(chains, netlist):
-    """Every flop of the netlist stands on exactly one chain."""
+def check_coverage(chains, netlist, off_chain):
+    """Every flop of the netlist stands on exactly one chain, except the ones
+    named off the chains (spare flops), which stand on none."""
     seen = {}
     problems = []
     for chain, flops in enumerate(chains):
@@ -65,9 +67,17 @@ def check_coverage(chains, netlist):
             seen[name] = (chain, position)
             if name not in netlist:
                 problems.append(f"chain {chain} position {position}: {name} is not a flop of the netlist")
+    left_off = 0
     for name, master in sorted(netlist.items()):
-        if name not in seen:
+        spare = any(fnmatch.fnmatchcase(name, pattern) for pattern in off_chain)
+        if spare and name in seen:
+            problems.append(f"{master} {name} is named off the chains but stands on chain {seen[name][0]}")
+        elif spare:
+            left_off += 1
+        elif name not in seen:
             problems.append(f"{master} {name} is not on any chain")
+    if off_chain:
+        print(f"scan_patterns: {left_off} flops off the chains as named ({' '.join(off_chain)})")
     for problem in problems[:20]:
         print(f"scan_patterns: {problem}", file=sys.stderr)
     if problems:
@@ -97,10 +107,12 @@ def main():
     parser.add_argument("--chains", required=True, help="chain record: chain position flop inversions")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True, help="SystemVerilog include")
+    parser.add_argument("--off-chain", action="append", default=[], metavar="PATTERN",
+                        help="flops that stand on no chain, such as spare flops")
     args = parser.parse_args()
 
     chains, ends = read_chains(args.chains)
-    check_coverage(chains, netlist_flops(args.netlist))
+    check_coverage(chains, netlist_flops(args.netlist), args.off_chain)
     write_table(args.output, args.chains, chains, ends)
     lengths = " ".join(str(len(flops)) for flops in chains)
     print(f"scan_patterns: {len(chains)} chains, {sum(len(f) for f in chains)} flops, lengths {lengths}")
