@@ -6,6 +6,7 @@ GATE_BUILD ?= build/gatesim
 GATE_THREADS ?= 3
 GATE_TIMEOUT ?= 600
 GATE_SEED ?= 1
+SCAN_OFF_CHAIN ?=
 GATE_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -53,7 +54,8 @@ endef
 scan-shift:
 	@[ -f $(CHAINS) ] || { echo "$@: FAIL, missing $(CHAINS)"; exit 1; }
 	$(call gate_inputs,$(NETLIST),$(GATE_BUILD)/scan)
-	python3 scripts/scan_patterns.py --chains $(CHAINS) --netlist $(NETLIST) --output $(GATE_BUILD)/scan/scan_chains.svh
+	python3 scripts/scan_patterns.py --chains $(CHAINS) --netlist $(NETLIST) --output $(GATE_BUILD)/scan/scan_chains.svh \
+	  $(addprefix --off-chain ,$(SCAN_OFF_CHAIN))
 	$(call gate_run,$(GATE_NETLIST_SIM) +incdir+$(GATE_BUILD)/scan tb/gate/dwb_scan_tb.sv \
 	  $(GATE_BUILD)/scan/cells.v $(MACRO_MODELS) $(NETLIST) --top dwb_scan_tb +seed=$(GATE_SEED) --seed $(GATE_SEED),$(GATE_BUILD)/scan/scan.log,SCAN,scan shift $(NETLIST))
 
