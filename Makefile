@@ -173,3 +173,27 @@ signoff: eco views
 	$(MAKE) --no-print-directory equiv scan-shift reset-x unit-accumulator || status=1; \
 	[ $$status -eq 0 ] && echo "make signoff: every step passed" || echo "make signoff: some step FAILED"; \
 	exit $$status
+
+# Release 1.1: views of the ECO stage, the whole sign-off of its
+# configuration and the project's own checks on its netlist
+ECO11_VIEWS_DIR := $(BUILD)/views-1.1
+ECO11_GATE_RTL := $(ECO11_RTL_FILES) $(sort $(wildcard tb/models/*.sv))
+
+.PHONY: views-1.1 signoff-1.1
+views-1.1: $(ECO11_DB)
+	$(MAKE) --no-print-directory views VIEWS_STAGE=$(ECO11_DIR) VIEWS_DIR=$(ECO11_VIEWS_DIR)
+
+signoff-1.1: views-1.1
+	@status=0; \
+	signoff run signoff/dwb_1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/check_layout.py $(ECO11_DIR) || status=1; \
+	python3 scripts/check_floorplan.py $(PLACE_DIR)/dwb.def || status=1; \
+	python3 scripts/check_spares.py $(ECO11_DIR)/dwb.def || status=1; \
+	python3 scripts/check_lef.py $(ECO11_VIEWS_DIR)/dwb.lef --bands $(ECO11_VIEWS_DIR)/m7_bands.txt --def $(ECO11_DIR)/dwb.def || status=1; \
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO11_DIR)/dwb.v EQUIV_STAGES=$(ECO11_SYNTH_DIR)/stages \
+	    RTL_FILES="$(ECO11_RTL_FILES)" EQUIV_BUILD=build/equiv-1.1 || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x NETLIST=$(ECO11_DIR)/dwb.v CHAINS=$(ECO11_DIR)/scan_chains.txt \
+	    GATE_BUILD=build/gatesim-1.1 GATE_RTL_FILES="$(ECO11_GATE_RTL)" SCAN_OFF_CHAIN='spare_*' || status=1; \
+	$(MAKE) --no-print-directory unit-accumulator || status=1; \
+	[ $$status -eq 0 ] && echo "make signoff-1.1: every step passed" || echo "make signoff-1.1: some step FAILED"; \
+	exit $$status

@@ -1115,6 +1115,34 @@ every start cell and net kept as it is, and routes the repaired nets again.
 The fill cells then go back in. The stage is ``eco-1.1`` and has its own
 folder, ``build/dwb/eco-1.1``.
 
+Targets
+-------
+
+The targets follow from the synthesized patch, 445 gates and 163 flops, and
+are held by the sign-off configuration of release 1.1. Dead gates are the
+read-data multiplexer of release 1.0, which the copied cones replace.
+
++---------------------------+----------+---------------------------------------------+
+| figure                    | target   | made of                                     |
++===========================+==========+=============================================+
+| cells added               | 1,300    | 608 of the patch, 285 spare cells, up to 30 |
+|                           | at most  | copied clock drivers and up to 377 repair   |
+|                           |          | buffers                                     |
++---------------------------+----------+---------------------------------------------+
+| start cells removed       | 150      | dead gates of the old read-data cones, each |
+|                           | at most  | one listed in the configuration             |
++---------------------------+----------+---------------------------------------------+
+| start cells moved         | 0        |                                             |
++---------------------------+----------+---------------------------------------------+
+| start cells resized       | 0        |                                             |
++---------------------------+----------+---------------------------------------------+
+| nets rerouted             | 2,000    | the patch's nets, the rewired scan links    |
+|                           | at most  | and clock leaves, and the repaired nets     |
++---------------------------+----------+---------------------------------------------+
+| setup and hold            | 0 ps or  | every mode, at SS and FF, on the extracted  |
+|                           | more     | layout, as for release 1.0                  |
++---------------------------+----------+---------------------------------------------+
+
 Spare cells
 -----------
 

@@ -108,7 +108,49 @@ to = ["u_cmd_cdc.u_apb.report_jobs", "u_cmd_cdc.u_apb.report_tlast_error", "u_cm
 reason = "status held while the status request is high; captured on the synchronized request"
 
 # What the ECO keeps of release 1.0
+# The exceptions are the gates of release 1.0's read-data multiplexer that
+# no longer drive anything once apb_prdata takes the copied cones, which the
+# ECO stage removes and lists in reports/removed_cells.txt.
 [frozen]
-start = "$build/eco/dwb.odb"
+start = "$build/eco/dwb.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is a functional ECO on release 1.0's final database"
+except = [
+    "_087298_", "_087303_", "_088997_", "_088998_", "_089000_", "_089001_",
+    "_089002_", "_089004_", "_089006_", "_089008_", "_089009_", "_089010_",
+    "_089011_", "_089012_", "_089013_", "_089014_", "_089015_", "_089021_",
+    "_089022_", "_089023_", "_089048_", "_089049_", "_089050_", "_089051_",
+    "_089052_", "_089053_", "_089054_", "_089055_", "_089056_", "_089057_",
+    "_089058_", "_089059_", "_089060_", "_089061_", "_089062_", "_089063_",
+    "_089064_", "_089065_", "_089066_", "_089067_", "_089068_", "_089069_",
+    "_089070_", "_089071_", "_089072_", "_089073_", "_089074_", "_089075_",
+    "_089076_", "_089077_", "_089078_", "_089079_", "_089080_", "_089081_",
+    "_089082_", "_089083_", "_089084_", "_089085_", "_089086_", "_089087_",
+    "_089088_", "_089089_", "_089090_", "_089091_", "_089092_", "_089093_",
+    "_089094_", "_089095_", "_089096_", "_089097_", "_089098_", "_089099_",
+    "_089100_", "_089101_", "_089102_", "_089103_", "_089104_", "_089105_",
+    "_089106_", "_089107_", "_089108_", "rebuffer12026", "rebuffer3948", "rebuffer4436",
+    "rebuffer4437",
+]
+reason = "release 1.1 is a functional ECO on release 1.0's final database; the listed cells are the dead gates of the old read-data cones"
+
+# Targets of the ECO (Leven-DWB specification, section Release 1.1 by
+# functional ECO)
+[[goal]]
+figure = "cells_added"
+max = 1300
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
