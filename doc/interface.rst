@@ -258,10 +258,13 @@ is waiting, whichever job it belongs to. Low ``s_axis_tready`` is never
 counted, since that wait is the block's own. Each field is therefore at most
 ``LAST_CYCLES`` while ``LAST_CYCLES`` is below its limit.
 
-For example, take a kernel load queued alone, whose source holds
-``s_axis_tvalid`` high from before the doorbell except for 5 cycles between
-beats 3 and 4, in which ``s_axis_tready`` stays 1. It reports ``STALLS`` =
-0x00000005, and 0 without the gap. A dX tile whose output is held by
+For example, take a dX tile queued alone with its output always ready,
+whose source holds ``s_axis_tvalid`` high from before the doorbell except
+for 5 cycles inside a row, in which ``s_axis_tready`` stays 1. It reports
+``STALLS`` = 0x00000005, and 0 without the gap. Note that a kernel load
+takes its beats more slowly than one a cycle after the first three, so
+``s_axis_tready`` is low for most of a gap there, and those cycles do not
+count. A dX tile whose output is held by
 ``m_axis_tready`` = 0 for 70,000 cycles reports 0xFFFF in bits 31:16.
 
 Both registers are loaded from one status transfer, in the ``pclk`` cycle

@@ -17,6 +17,17 @@ QUANTITIES = {
 }
 
 
+# Sign of model - flat where the model is pessimistic: it asks more setup
+# or hold, or gives a later output, or an earlier one for hold at the top
+PESSIMISTIC_SIGN = {
+    "setup": 1,
+    "hold": 1,
+    "setup-max_delay": 1,
+    "clock_to_output_late": 1,
+    "clock_to_output_early": -1,
+}
+
+
 class LibertyError(Exception):
     pass
 
@@ -238,7 +249,9 @@ def main():
     parser.add_argument("flat", help="table of the flat block's port timing")
     parser.add_argument("sdc", help="constraints that the flat block was timed with")
     parser.add_argument("--corner", required=True, choices=("ss", "tt", "ff"))
-    parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, in ps")
+    parser.add_argument("--tolerance", type=float, required=True, help="largest optimistic difference allowed, in ps")
+    parser.add_argument("--pessimism", type=float, default=None,
+                        help="largest pessimistic difference allowed, in ps (default: the tolerance)")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -286,11 +299,13 @@ def main():
     orphans = sorted(key for key in arcs if key not in used)
 
     # Table
+    pessimism = args.tolerance if args.pessimism is None else args.pessimism
     estimate_note = args.corner in ("ss", "ff")
     failures = 0
     worst = {}
     print(f"Port timing of the model {args.liberty} against the flat block, corner {args.corner.upper()}")
-    print(f"Tolerance {args.tolerance:.1f} ps. Times are in ps, at the SDC's drivers and loads.")
+    print(f"Tolerance {args.tolerance:.1f} ps where the model is optimistic and {pessimism:.1f} ps where it is pessimistic. "
+          f"Times are in ps, at the SDC's drivers and loads.")
     print("The flat block carries the SDC's derates, and so do the model's setup and hold arcs. Its clock-to-output")
     print(f"arcs carry none and are shown times the SDC's cell derate ({derates['late']} late, {derates['early']} early), as the top applies it.")
     print("A reset under its max_delay alone (setup-max_delay) counts from the clock of the register it reaches, as in the model.")
@@ -305,7 +320,8 @@ def main():
         if model is None:
             notes.append("FAIL: no arc in the model")
             failures += 1
-        elif abs(difference) > args.tolerance:
+        elif difference * PESSIMISTIC_SIGN[row["quantity"]] > pessimism or \
+                -difference * PESSIMISTIC_SIGN[row["quantity"]] > args.tolerance:
             notes.append("FAIL")
             failures += 1
         model_text = "-" if model is None else f"{model:9.2f}"
@@ -331,7 +347,7 @@ def main():
     compared = sum(1 for result in results if result[1] is not None)
     print(f"{compared} figures compared, {failures} failed")
     if failures:
-        sys.exit(f"model check {args.corner.upper()}: {failures} figures differ by more than {args.tolerance:.1f} ps or have no counterpart")
+        sys.exit(f"model check {args.corner.upper()}: {failures} figures differ by more than allowed or have no counterpart")
 
 
 if __name__ == "__main__":
