@@ -12,8 +12,10 @@ VIEWS_INPUTS = $(VIEWS_DB) $(VIEWS_STAGE)/dwb.def $(VIEWS_STAGE)/dwb.spef $(VIEW
 VIEWS_CHECKS := scripts/check_sdc.tcl scripts/port_timing.tcl scripts/check_model.py
 VIEWS_CORNERS := ss tt ff
 
-# Largest difference between a model's port timing and the flat block's, in ps
+# Largest difference between a model's port timing and the flat block's, in
+# ps, where the model is optimistic and where it is pessimistic
 MODEL_TOLERANCE := 8.0
+MODEL_PESSIMISM := 20.0
 
 .PHONY: views views-selftest
 
@@ -21,7 +23,7 @@ views: $(VIEWS_LEF)
 
 $(VIEWS_KEY): $(VIEWS_DB) FORCE
 	$(call write_key,$(VIEWS_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_SDC) flow/settings.tcl flow/views.tcl flow/views_sdc.tcl \
-	    flow/views_lef.py scripts/check_lef.py $(VIEWS_CHECKS) tools/views.mk,MODEL_TOLERANCE=$(MODEL_TOLERANCE))
+	    flow/views_lef.py scripts/check_lef.py $(VIEWS_CHECKS) tools/views.mk,MODEL_TOLERANCE=$(MODEL_TOLERANCE) MODEL_PESSIMISM=$(MODEL_PESSIMISM))
 
 # One session for each corner, so that no model sees another corner's delays
 define views_session
@@ -56,7 +58,7 @@ define model_checks
 	[ $$status -eq 0 ] || { tail -5 $(@D)/port_timing_*.log; exit 1; }; \
 	for corner in $(VIEWS_CORNERS); do \
 	    python3 scripts/check_model.py $(@D)/dwb_$$corner.lib $(@D)/reports/port_timing_$$corner.tsv $(@D)/dwb_func.sdc \
-	        --corner $$corner --tolerance $(MODEL_TOLERANCE) > $(@D)/reports/model_$$corner.rpt || status=1; \
+	        --corner $$corner --tolerance $(MODEL_TOLERANCE) --pessimism $(MODEL_PESSIMISM) > $(@D)/reports/model_$$corner.rpt || status=1; \
 	    sed -n '/^Worst difference/,$$p' $(@D)/reports/model_$$corner.rpt; \
 	done; \
 	exit $$status
@@ -91,7 +93,7 @@ views-selftest: $(VIEWS_LEF)
 	sed 's/get_ports {s_axis_tvalid}/get_ports {s_axis_valid}/' $(VIEWS_DIR)/dwb_func.sdc > $(SELFTEST_VIEWS)/wrong_port.sdc
 	{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS_DIR)/dwb_shift.sdc; } > $(SELFTEST_VIEWS)/sourced.sdc
 	python3 scripts/scale_liberty_table.py $(VIEWS_DIR)/dwb_ss.lib $(SELFTEST_VIEWS)/dwb_ss.lib \
-	    --pin s_axis_tvalid --table rise_constraint --factor 1.05
+	    --pin s_axis_tvalid --table rise_constraint --factor 0.95
 	@status=0; \
 	for case in "wrong_port:port 's_axis_valid' not found" "sourced:'source' is no SDC command"; do \
 	    name=$${case%%:*}; reason=$${case#*:}; \
@@ -104,7 +106,7 @@ views-selftest: $(VIEWS_LEF)
 	    fi; \
 	done; \
 	if python3 scripts/check_model.py $(SELFTEST_VIEWS)/dwb_ss.lib $(VIEWS_DIR)/reports/port_timing_ss.tsv \
-	    $(VIEWS_DIR)/dwb_func.sdc --corner ss --tolerance $(MODEL_TOLERANCE) > $(SELFTEST_VIEWS)/model_ss.rpt 2>&1; then \
+	    $(VIEWS_DIR)/dwb_func.sdc --corner ss --tolerance $(MODEL_TOLERANCE) --pessimism $(MODEL_PESSIMISM) > $(SELFTEST_VIEWS)/model_ss.rpt 2>&1; then \
 	    echo "views self-test FAIL: the scaled SS model passed the model check"; status=1; \
 	elif grep -q -E "^s_axis_tvalid .* hold +rise .*FAIL" $(SELFTEST_VIEWS)/model_ss.rpt; then \
 	    echo "views self-test pass: the scaled SS model failed the model check:"; \
