@@ -341,9 +341,13 @@ Each model is checked against the flat block when the views are built.
 For every input its setup and hold to its clock, and for every output its
 early and late clock-to-output delay, are taken from the flat block timed
 with the hand-off SDC and SPEF at the model's corner, and from the model
-looked up at the same input slews and at 4 fF. The two may differ by at
-most 8 ps, the specification's hold uncertainty, so a model error that
-passes is smaller than the hold margin that the top keeps anyway. At the
+looked up at the same input slews and at 4 fF. Where the model is
+optimistic they may differ by at most 8 ps, the specification's hold
+uncertainty, so a model error that passes is smaller than the hold margin
+that the top keeps anyway. Where the model is pessimistic (more setup or
+hold, a later late output, an earlier early output) it may differ by up to
+20 ps, which costs the top margin but never hides a miss. Release 1.1's
+models ask 8 to 18 ps more hold at ``apb_paddr`` than its flat block. At the
 slews of the SDC's drivers (about 8 to 41 ps) the tables' interpolation
 departs from a finer fit by under 2 ps. The larger part comes from
 ``pclk``, whose routed input net the model reduces to an 8 fF pin
@@ -446,6 +450,49 @@ timing session, and compares each model with the flat block.
 |             |                      | reserved bands                                 |
 +-------------+----------------------+------------------------------------------------+
 
+
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on release 1.0's routed database. Ports,
+pins, pin order, outline and the placement of every release 1.0 cell are
+unchanged, so the LEF's outline, pins and obstructions of release 1.0 still
+describe the block, and an instance of either release sits on the same
+grid in the same orientations. What changes for the top:
+
+- ``ID`` reads version 0x02 (0x44570204), and the new ``STALLS`` register at
+  0x024 counts a finished job's input and output waits (Leven-DWB
+  interface, section Job span and stall counts). Software that reads 0x024
+  on release 1.0 gets 0.
+- The hand-off views are rebuilt from the ECO stage (``build/dwb/views-1.1``)
+  and replace release 1.0's at every corner. The Liberty models keep their
+  arcs and differ only in their figures.
+- Scan chains are longer by the 163 new flops, each stitched into a chain of
+  its own clock domain, so the tester's pattern length grows.
+
++----------------------------+----------+------------------------+
+| chains                     | clock    | flops each             |
++============================+==========+========================+
+| 0 to 14                    | ``clk``  | 1,737 to 1,758         |
++----------------------------+----------+------------------------+
+| 15                         | ``pclk`` | 258                    |
++----------------------------+----------+------------------------+
+
+The file ``scan_chains.txt`` of the views gives each chain's flops in
+order with the inversions between ``scan_in`` and each flop.
+
+Spare cells
+-----------
+
+Release 1.1 carries 15 islands of spare cells for later metal-only fixes,
+on a 5 by 3 grid over the core (Leven-DWB specification, section Release
+1.1 by functional ECO). Each island holds two ``SDFHx1`` flops, four
+``NAND2x1``, four ``NOR2x1``, four ``INVx1``, one ``AO22x1`` and two
+``BUFx2``, named ``spare_C_R_KINDn`` for column C and row R, and two tie-low
+cells that hold all their inputs at 0. Their outputs are open. The spare
+flops are on no clock tree and no scan chain, so a fix that uses one must
+also connect its clock (and, to keep full scan, its scan input and enable).
+No standard cell lies farther than about 36 um from a spare cell.
 
 What is signed off and what rests on estimates
 ==============================================
