@@ -102,6 +102,9 @@ proc eco_cell {master_name name pins} {
 
 proc eco_flop {master_name name data output clock port_register} {
     global block db new_cells new_flops port_flops
+    # Bus brackets in a name are escaped as the netlist reader stores them,
+    # or a DEF reader takes them for a bit index
+    set name [string map {[ \\[ ] \\]} $name]
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "ECO: no master $master_name" }
     set inst [odb::dbInst_create $block $master $name]
@@ -121,7 +124,7 @@ proc eco_rewire {name pin reference} {
     $iterm disconnect
     $iterm connect [eco_net $reference]
     if {$old ne "NULL"} { lappend old_nets $old }
-    lappend rewired $name
+    lappend rewired [$inst getName]
 }
 
 source $::env(ECO_PATCH)
@@ -588,7 +591,7 @@ foreach corner {ss ff} {
 # Paths into the new and changed registers
 set ends {}
 foreach name $changed_registers {
-    lappend ends [get_pins [string map {[ \\[ ] \\]} $name]/D]
+    lappend ends [get_pins $name/D]
 }
 foreach corner {ss ff} {
     report_checks -path_delay max -corner $corner -to $ends -group_path_count 5 -format end -digits 1 > $out_dir/reports/new_logic_$corner.rpt
