@@ -186,7 +186,7 @@ views-1.1: $(ECO11_DB)
 signoff-1.1: views-1.1
 	@status=0; \
 	signoff run signoff/dwb_1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	python3 scripts/check_layout.py $(ECO11_DIR) || status=1; \
+	python3 scripts/check_layout.py $(ECO11_DIR) --stage eco || status=1; \
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/dwb.def || status=1; \
 	python3 scripts/check_spares.py $(ECO11_DIR)/dwb.def || status=1; \
 	python3 scripts/check_lef.py $(ECO11_VIEWS_DIR)/dwb.lef --bands $(ECO11_VIEWS_DIR)/m7_bands.txt --def $(ECO11_DIR)/dwb.def || status=1; \

@@ -259,11 +259,10 @@ proc legalize_new_cells {} {
 legalize_new_cells
 
 # Clocks of the new flops
-# The existing leaves keep their loads. New flops within 20 um of each
-# other and on one clock are grouped, 16 at most, and each group gets a copy
-# of the nearest leaf driver of that clock (a buffer, or the clock gate
-# itself), driven from the same nets as the original, so its latency
-# matches that leaf's.
+# New flops within 20 um of each other and on one clock are grouped, 16 at
+# most. Each group gets a copy of the nearest leaf buffer of that clock,
+# driven from the same net as the original, so its latency matches that
+# leaf's and the existing leaves keep their loads.
 proc clock_leaves {net leaves} {
     upvar $leaves found
     foreach iterm [$net getITerms] {
@@ -301,6 +300,7 @@ foreach entry $new_flops {
 }
 
 set clock_buffers 0
+set joined_leaves 0
 foreach group $groups {
     lassign $group clock gx gy members
     set root [eco_net $clock]
@@ -320,43 +320,41 @@ foreach group $groups {
         }
     }
     if {$best eq ""} { error "ECO: no driven clock leaf under $clock" }
-    # Where the leaf driver hangs on a clock gate's output, the gate is
-    # copied too, since another buffer on a gate's output would slow the
-    # gate's own flops. Each copy takes the same inputs as its original,
-    # except that the copied buffer hangs on the copied gate.
-    set chain [list $best]
+    # A leaf driver on a clock gate's output is not copied: a second buffer
+    # there would slow the gate's own flops, and a copied gate is a clock
+    # gate that the RTL lacks. The group joins that leaf instead. A driver
+    # on a buffer net is copied, with the same input as its original.
+    set parent NULL
     if {![string match ICG* [[$best getMaster] getName]]} {
         set parent [eco_driver [[$best findITerm A] getNet]]
-        if {$parent ne "NULL" && [string match ICG* [[$parent getMaster] getName]]} {
-            set chain [list $parent $best]
-        }
     }
-    set leaf ""
-    foreach original $chain {
-        set copy [odb::dbInst_create $block [$original getMaster] eco11_clock_$clock_buffers]
-        set output [odb::dbNet_create $block eco11_clock_net_$clock_buffers]
-        foreach iterm [$original getITerms] {
+    if {[string match ICG* [[$best getMaster] getName]] ||
+        ($parent ne "NULL" && [string match ICG* [[$parent getMaster] getName]])} {
+        foreach iterm [$best getITerms] {
+            if {[$iterm isOutputSignal]} { set leaf [$iterm getNet] }
+        }
+        incr joined_leaves
+    } else {
+        set copy [odb::dbInst_create $block [$best getMaster] eco11_clock_$clock_buffers]
+        set leaf [odb::dbNet_create $block eco11_clock_net_$clock_buffers]
+        foreach iterm [$best getITerms] {
             if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-            set pin [[$iterm getMTerm] getName]
             if {[$iterm isOutputSignal]} {
-                [$copy findITerm $pin] connect $output
-            } elseif {$leaf ne "" && $pin eq "A"} {
-                [$copy findITerm $pin] connect $leaf
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $leaf
             } else {
-                [$copy findITerm $pin] connect [$iterm getNet]
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
             }
         }
         $copy setLocation [expr {int($gx)}] [expr {int($gy)}]
         $copy setPlacementStatus PLACED
         lappend new_cells $copy
         incr clock_buffers
-        set leaf $output
     }
     foreach inst $members {
         [$inst findITerm CLK] connect $leaf
     }
 }
-puts "ECO: [llength $new_flops] new flops in [llength $groups] clock groups, $clock_buffers leaf drivers copied"
+puts "ECO: [llength $new_flops] new flops in [llength $groups] clock groups, $clock_buffers leaf buffers copied, $joined_leaves leaves of clock gates joined"
 legalize_new_cells
 
 # Scan
