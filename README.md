@@ -92,7 +92,7 @@ Known weaknesses, kept as listed misses:
   RTL checks.
 - The RTL assertions hold only after the first reset; the testbench asserts
   both resets from time zero.
-- Hold at FF has only +6.8 psSHORT in hand.
+- Hold at FF has only +6.8 ps in hand.
 - The gate-level scan and reset runs are zero-delay, and the reset run covers
   the idle block only.
 - The Liberty model check allows 8 ps. The `clk` ports agree within 1 ps, so
