@@ -301,6 +301,7 @@ foreach entry $new_flops {
 
 set clock_buffers 0
 set joined_leaves 0
+set max_fanout 32
 foreach group $groups {
     lassign $group clock gx gy members
     set root [eco_net $clock]
@@ -320,22 +321,28 @@ foreach group $groups {
         }
     }
     if {$best eq ""} { error "ECO: no driven clock leaf under $clock" }
-    # A leaf driver on a clock gate's output is not copied: a second buffer
-    # there would slow the gate's own flops, and a copied gate is a clock
-    # gate that the RTL lacks. The group joins that leaf instead. A driver
-    # on a buffer net is copied, with the same input as its original.
+    # A leaf driver on a clock gate's output is not copied as it stands: a
+    # second large buffer there would slow the gate's own flops, and a copied
+    # gate is a clock gate that the RTL lacks. The group joins that leaf
+    # while its fanout stays within the limit of 32, and takes a copy of the
+    # smallest tree buffer otherwise. A driver on a buffer net is copied,
+    # with the same input as its original.
     set parent NULL
     if {![string match ICG* [[$best getMaster] getName]]} {
         set parent [eco_driver [[$best findITerm A] getNet]]
     }
-    if {[string match ICG* [[$best getMaster] getName]] ||
-        ($parent ne "NULL" && [string match ICG* [[$parent getMaster] getName]])} {
-        foreach iterm [$best getITerms] {
-            if {[$iterm isOutputSignal]} { set leaf [$iterm getNet] }
-        }
+    set on_gate [expr {[string match ICG* [[$best getMaster] getName]] ||
+        ($parent ne "NULL" && [string match ICG* [[$parent getMaster] getName]])}]
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf [$iterm getNet] }
+    }
+    if {$on_gate && [llength [$leaf getITerms]] - 1 + [llength $members] <= $max_fanout} {
         incr joined_leaves
     } else {
-        set copy [odb::dbInst_create $block [$best getMaster] eco11_clock_$clock_buffers]
+        # On a gate's output the copy is the smallest tree buffer, which
+        # loads the gate least
+        set master [expr {$on_gate ? [$db findMaster [lindex $cts_buffers 0]] : [$best getMaster]}]
+        set copy [odb::dbInst_create $block $master eco11_clock_$clock_buffers]
         set leaf [odb::dbNet_create $block eco11_clock_net_$clock_buffers]
         foreach iterm [$best getITerms] {
             if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
@@ -514,7 +521,7 @@ proc route_changes {before report} {
 route_changes [list $start $net_pins] $out_dir/reports/rerouted_nets.txt
 
 # Repair of the new logic
-# Hold and setup are judged on the extracted routing. Start cells and every
+# Slew, hold and setup are judged on the extracted routing. Start cells and every
 # net that reaches no new cell are dont_touch, so repair buffers and sizes
 # only the new logic, and only what it changes is routed again.
 routed_parasitics $out_dir
@@ -527,46 +534,47 @@ foreach corner {ss ff} {
 report_checks -path_delay max -corner ss -fields {fanout capacitance slew} -digits 1 >> $out_dir/reports/first_route.rpt
 report_checks -path_delay min -corner ff -fields {fanout capacitance slew} -digits 1 >> $out_dir/reports/first_route.rpt
 write_db $out_dir/first_route.odb
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-    set new_names [dict create]
-    foreach inst [$block getInsts] {
-        if {![dict exists $start [$inst getName]]} { dict set new_names [$inst getName] 1 }
-    }
-    set kept_nets {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net isDoNotTouch]} continue
-        set reaches_new 0
-        foreach iterm [$net getITerms] {
-            if {[dict exists $new_names [[$iterm getInst] getName]]} { set reaches_new 1; break }
-        }
-        if {!$reaches_new} {
-            $net setDoNotTouch 1
-            lappend kept_nets $net
-        }
-    }
-    set kept_cells {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend kept_cells $inst
-        }
-    }
-    set before [snapshot]
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
-    }
-    global_route -start_incremental
-    if {[sta::worst_slack_cmd max] < 0} {
-        repair_timing -setup -setup_margin 0
-    }
-    if {[sta::worst_slack_cmd min] < 0} {
-        repair_timing -hold -hold_margin 0
-    }
-    legalize_new_cells
-    foreach net $kept_nets { $net setDoNotTouch 0 }
-    foreach inst $kept_cells { $inst setDoNotTouch 0 }
-    route_changes $before $out_dir/reports/repaired_nets.txt
+set new_names [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} { dict set new_names [$inst getName] 1 }
 }
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set reaches_new 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $new_names [[$iterm getInst] getName]]} { set reaches_new 1; break }
+    }
+    if {!$reaches_new} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+set kept_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept_cells $inst
+    }
+}
+set before [snapshot]
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+global_route -start_incremental
+# The new flops' scan enables load the enable nets of their neighbours
+repair_design
+# Setup keeps twice the flow's margin, since the repaired nets are timed on
+# estimates until they are routed again
+repair_timing -setup -setup_margin [expr {2 * $setup_margin}]
+# Hold keeps the flow's margin, since the new scan links and the joined
+# leaves move the hold of start flops that repair may not touch
+repair_timing -hold -hold_margin $hold_margin
+legalize_new_cells
+foreach net $kept_nets { $net setDoNotTouch 0 }
+foreach inst $kept_cells { $inst setDoNotTouch 0 }
+route_changes $before $out_dir/reports/repaired_nets.txt
+
 
 filler_placement $fill_cells
 global_connect
