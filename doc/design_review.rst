@@ -10,7 +10,8 @@ a review of release 1.1's change (the ``STALLS`` register and its ECO),
 made on its specification and ECO plan before the patch was written, by
 engineers who had no part in it.
 The design described in Leven-DWB specification carries every fix. The status
-column gives the state after the whole sign-off run on route-6 (see the run
+column gives the state after the whole sign-off run on route-6 for rows 1 to
+17, and after release 1.1's release run for rows 18 to 28 (see the run
 table): a run named there passed.
 
 .. list-table::
@@ -214,7 +215,7 @@ table): a run named there passed.
        RTL already worked so.
      - bench: exact ``STALLS`` for jobs behind a dX tile or drain with
        back-pressure at the boundary
-     - open until the release 1.1 run
+     - passes in rel-1.1
    * - 19
      - ``head_input_owed`` compared against the younger entry's beat
        count for one cycle after each pop, when the freed entry is still
@@ -223,7 +224,7 @@ table): a run named there passed.
      - wrong result
      - The younger entry's count is used only while that entry is valid.
      - bench: back-to-back loads with source gaps at the boundary
-     - open until the release 1.1 run
+     - passes in rel-1.1
    * - 20
      - What a core reset does to a status transfer in flight was not
        specified. A transfer whose request was raised can be taken after
@@ -232,7 +233,7 @@ table): a run named there passed.
      - Specified as free between taken and lost, and collected but unsent
        jobs as lost.
      - bench: reset run, core reset in each cycle of a status transfer
-     - open until the release 1.1 run
+     - passes in rel-1.1
    * - 21
      - The copied cones joined input ports ahead of their port buffers
        (``s_axis_tvalid``, ``m_axis_tready``, ``apb_paddr``), which the
@@ -243,17 +244,20 @@ table): a run named there passed.
        of the new logic are repaired on the extracted first route, with
        every start cell and net kept.
      - the ECO stage's reports; sign-off electrical and timing checks
-     - open until the release 1.1 run
+     - passes in rel-1.1
    * - 22
      - The plan's limit of four new sinks per clock leaf cannot be met on
        the gated clocks, whose leaves have room for 4 to 24 of the 32 new
        flops each.
      - ECO blocked
-     - Groups of up to 16 new flops get copies of the nearest leaf
-       buffer, driven from the same net, and the existing leaves keep
-       their loads.
-     - ECO stage log and ``clocks.rpt``
-     - open until the release 1.1 run
+     - Groups of up to 16 new flops take a copy of the nearest leaf buffer
+       of an ungated net. A group whose leaf hangs on a clock gate joins
+       it within the fanout limit of 32, or takes a copy of the smallest
+       tree buffer on the gate's output. Copied clock gates were tried and
+       dropped, since the equivalence proof found no partner for them.
+     - ECO stage log, ``clocks.rpt``, sign-off electrical and equivalence
+       checks
+     - passes in rel-1.1
    * - 23
      - ``input_idle`` and ``output_held`` are port registers under the 20
        ps skew rule, but a nearest-leaf clock and a placement at the mean
@@ -262,7 +266,7 @@ table): a run named there passed.
      - A new flop whose data comes from a port is placed at the gate that
        feeds it, beside the port logic, and takes a leaf copy there.
      - ``scripts/check_layout.py`` on the ECO stage
-     - open until the release 1.1 run
+     - passes in rel-1.1
    * - 24
      - Spare flops are off the chains, and the scan check requires every
        flop on a chain.
@@ -270,7 +274,7 @@ table): a run named there passed.
      - The scan check takes the names of the flops allowed off the
        chains, and only the spare flops are named.
      - ``make scan-shift`` on the release 1.1 netlist
-     - open until the release 1.1 run
+     - passes in rel-1.1
    * - 25
      - One tie cell per island drove 33 spare inputs against a fanout
        limit of 32, and the kit has no two-input mux.
@@ -278,7 +282,7 @@ table): a run named there passed.
      - Two tie cells per island, 17 loads each. An AO22 with an inverter
        on its select stands in for the mux.
      - ``scripts/check_spares.py``
-     - open until the release 1.1 run
+     - passes in rel-1.1
    * - 26
      - Eight of the fifteen island points fall on macros or their halos,
        and the distance figure did not say how it is measured.
@@ -286,7 +290,7 @@ table): a run named there passed.
      - The plan gives the straight-line distance after legalization,
        about 36 um, which the spare check measures.
      - ``scripts/check_spares.py``
-     - open until the release 1.1 run
+     - passes in rel-1.1
    * - 27
      - A bench that sees only the ports cannot place the span's edges of
        a job behind a kernel load, dW tile or clear, whose end is
@@ -297,7 +301,7 @@ table): a run named there passed.
        and by bounds elsewhere, and runs every job kind in the exact
        cases.
      - bench runs backpressure, random, errors and model_cases
-     - open until the release 1.1 run
+     - passes in rel-1.1
    * - 28
      - The plan let a new flop join a chain right after a synchronizer's
        first stage, and most new core flops would land on one chain.
@@ -306,4 +310,4 @@ table): a run named there passed.
        the shortest chain among the flops near it.
      - ECO stage's chain record (``scan_chains.txt``) and ``make
        scan-shift``
-     - open until the release 1.1 run
+     - passes in rel-1.1

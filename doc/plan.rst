@@ -1093,13 +1093,15 @@ so that it stays a port register within the tree's 20 ps. Every other new
 cell starts at the mean of the pins that it connects to. All are then
 legalized with every start cell locked, so no start cell moves.
 
-The leaves of the existing trees are left as they are. The four gated
-clocks of the change have room for only 4 to 24 more sinks on their
-leaves, so the new flops get leaf buffers of their own instead. Each group
-of up to 16 new flops, within about 20 um of each other and on one clock,
-takes a copy of the nearest leaf buffer of that clock, driven from the same
-net as the original. Its latency then matches the leaf that it copies,
-and the loads of the existing leaves do not change.
+New flops within about 20 um of each other and on one clock are grouped,
+16 at most. On the ungated core clock each group takes a copy of the
+nearest leaf buffer, driven from the same net as the original, so its
+latency matches that leaf's and the existing leaves keep their loads. On
+the four gated clocks of the change the leaf buffer hangs directly on the
+clock gate, where a second large buffer would slow the gate's own flops,
+and a copied gate would be a clock gate that the RTL lacks. A group there
+joins the existing leaf while its fanout stays within 32, and otherwise
+takes a copy of the smallest tree buffer on the gate's output.
 
 Each new flop joins the existing chain of its own domain, right after a
 flop of that domain near it. The APB flops join the APB chain, and the core
@@ -1109,9 +1111,11 @@ the two stages of a synchronizer or on a first stage's output.
 
 The nets whose pins changed lose their wiring, and incremental global and
 detailed routing builds them again. The copied APB read logic loses the
-hold buffers that release 1.0 had on the ``apb_paddr`` paths, so after the
-first route the stage repairs hold and setup on the new logic alone, with
-every start cell and net kept as it is, and routes the repaired nets again.
+hold buffers that release 1.0 had on the ``apb_paddr`` paths, and the new
+flops' scan enables load their neighbours' enable nets, so after the first
+route the stage repairs slew, fanout, setup and hold on the new logic
+alone, with every start cell and every net that reaches no new cell kept
+as it is, and routes the repaired nets again.
 The fill cells then go back in. The stage is ``eco-1.1`` and has its own
 folder, ``build/dwb/eco-1.1``.
 

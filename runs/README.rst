@@ -24,6 +24,8 @@ grid-2  (working)  ECO       +14.3     0         +8.9   0        0         17,69
 grid-3  (working)  ECO       +16.0     0         +8.9   0        1         17,694    `bump_phases.rst`_
 route-6 2e00246    ECO       +14.8     0         +8.9   94 adj.  0         17,608    `bump_phases.rst`_
 rel-1.0 f0b45a9    sign-off  +20.8     0         +6.8   94 adj.  0         17,608    `release_1_0.rst`_
+eco-1.1 f6af3d4    ECO-1.1   +14.8     0         +4.3   n/a      0         17,733    `eco_1_1.rst`_
+rel-1.1 f6af3d4    sign-off  +20.8     0         +3.4   n/a      0         17,733    `release_1_1.rst`_
 ======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -45,6 +47,8 @@ bank); it is the CI run of that commit. The mutant runs are recorded in
 .. _second_signoff.rst: second_signoff.rst
 .. _bump_phases.rst: bump_phases.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _eco_1_1.rst: eco_1_1.rst
+.. _release_1_1.rst: release_1_1.rst
 
 route-5 carries the last RTL change (commit ``cc88ec1``) and the denser M8
 and M9 grid; its whole sign-off runs, the project's own checks and the RTL
@@ -67,3 +71,8 @@ rel-1.0 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
 the release commit: the same layout as route-6, judged by the whole sign-off
 run (its WNS and hold are sign-off's, the other rows' the flow's).
 
+eco-1.1 is the ECO stage of release 1.1 on route-6's database (flow
+timing; its global route is incremental, so no overflow is reported), and
+rel-1.1 is ``make signoff-1.1 SIGNOFF_ARGS=--release`` from a clean checkout
+of that commit, judged by the whole sign-off run. Their area is sign-off's
+cell area, spare cells included.

@@ -5,9 +5,8 @@ The ``eco-1.1`` stage adds the ``STALLS`` register to release 1.0's routed
 database (the ECO stage of route-6, built from the frozen RTL and scripts of
 ``f0b45a9``). Its inputs are ``eco/rtl.patch``, synthesized with release
 1.0's script, and the patch that ``scripts/eco_cones.py`` writes from the
-two synthesized netlists. The figures below are from the stage's reports
-and from sign-off's frozen check on the layout built by this commit's
-``make eco-1.1``.
+two synthesized netlists. The figures below are from the stage's reports (flow timing) and from
+sign-off's frozen check in the release run.
 
 Finding the change
 ------------------
@@ -57,6 +56,24 @@ and IR drop: the new flops had been created with bare brackets in their
 names, which a DEF reader takes for a bit index, so 463 nets lost pins.
 They are now named as the netlist reader stores them.
 
+The first release run (``b955574``) then failed the electrical check, which
+the stage's own ``electrical_ss.rpt`` had shown and nothing had read::
+
+  fail slew/func/SS: 104 pins over; worst u_cmd_cdc.u_apb.report_stalls[28]$_DFF_P_/SE 0.2706 ns (at most 0.2)
+  fail fanout/func/SS: 1 pins over; worst clkbuf_0__027214_/Y 57 (at most 32)
+
+Each new flop's scan enable had joined its chain neighbour's enable net,
+and the payload gate's leaf had taken 32 new sinks. The repair after the
+first route now starts with ``repair_design``, and a group joins a gate's
+leaf only within the fanout limit of 32, taking a copy of the smallest tree
+buffer (``BUFx4``) on the gate's output otherwise. That buffer loads the
+payload gate a little, and hold at FF on a scan link between two of its
+existing flops, which the repair may not touch, fell from +8.6 to +4.3 ps
+in the flow's timing. Setup is repaired with twice the flow's margin and
+hold with its margin, since the repaired nets are timed on estimates until
+they are routed again: without that the counter's carry chain came out
+4.9 ps short once routed.
+
 Result
 ------
 
@@ -77,15 +94,15 @@ had lost release 1.0's hold buffers.
 +------------------------------+---------+---------------------------------------------+
 | figure                       | eco-1.1 | of which                                    |
 +==============================+=========+=============================================+
-| cells added                  | 1,011   | 608 of the patch, 285 spare, 10 copied      |
-|                              |         | clock buffers, 108 repair buffers           |
+| cells added                  | 956     | 608 of the patch, 285 spare, 11 copied      |
+|                              |         | clock buffers, 52 repair buffers            |
 +------------------------------+---------+---------------------------------------------+
 | start cells removed          | 85      | gates of the old read-data cones            |
 +------------------------------+---------+---------------------------------------------+
 | start cells moved, resized   | 0, 0    |                                             |
 +------------------------------+---------+---------------------------------------------+
-| nets rerouted                | NETS    | sign-off's count; the stage routed 908 and  |
-|                              |         | then 242 after repair                       |
+| nets rerouted                | 1,446   | sign-off's count; the stage routed 910 and  |
+|                              |         | then 161 after repair                       |
 +------------------------------+---------+---------------------------------------------+
 | spare cells                  | 285     | 15 islands, farthest standard cell 35.9 um  |
 +------------------------------+---------+---------------------------------------------+
@@ -96,11 +113,8 @@ had lost release 1.0's hold buffers.
 The worst paths into the new and changed registers at SS and FF, from
 ``reports/new_logic_ss.rpt`` and ``new_logic_ff.rpt``::
 
-  setup SS  u_stall_count.input_idle/D            28.6 (from s_axis_tvalid)
-  setup SS  u_stall_count.output_wait[6]/D       104.7
-  hold  FF  u_stall_count.output_held/D           22.9
-  hold  FF  u_stall_count.input_idle/D            32.8
-  hold  FF  u_apb_regs.apb_prdata[25]/D           43.5
+  setup SS  u_stall_count.output_wait[4]/D        21.1
+  hold  FF  u_cmd_cdc.u_core.status_stalls[21]/D  26.4
 
 The detailed router left no marker after either route. The views built
 from the stage failed their model check at first: the SS and FF models ask
