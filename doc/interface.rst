@@ -98,8 +98,8 @@ an error. Every access completes with no wait state, except a DOORBELL write.
 +--------+-----------------+--------+--------------+--------------------------------+
 | offset | name            | access | reset        | contents                       |
 +========+=================+========+==============+================================+
-| 0x000  | ``ID``          | RO     | 0x44570204   | 31:16 0x4457, 15:8 version     |
-|        |                 |        |              | 0x02, 7:0 ``LANES``            |
+| 0x000  | ``ID``          | RO     | 0x44570304   | 31:16 0x4457, 15:8 version     |
+|        |                 |        |              | 0x03, 7:0 ``LANES``            |
 +--------+-----------------+--------+--------------+--------------------------------+
 | 0x004  | ``JOB``         | RW     | 0x00000000   | descriptor (below), all 32     |
 |        |                 |        |              | bits read back as written      |
@@ -117,10 +117,13 @@ an error. Every access completes with no wait state, except a DOORBELL write.
 |        |                 |        |              | reset), 3 doorbell refused     |
 |        |                 |        |              | (invalid descriptor)           |
 +--------+-----------------+--------+--------------+--------------------------------+
-| 0x014  | ``IRQ_ENABLE``  | RW     | 0x00000000   | 0 job done, 1 error            |
+| 0x014  | ``IRQ_ENABLE``  | RW     | 0x00000000   | 0 job done, 1 error, 2 long    |
+|        |                 |        |              | stall                          |
 +--------+-----------------+--------+--------------+--------------------------------+
 | 0x018  | ``IRQ_STATUS``  | W1C    | 0x00000000   | 0 a job completed, 1 an        |
-|        |                 |        |              | ``ERROR`` bit was set          |
+|        |                 |        |              | ``ERROR`` bit was set, 2 long  |
+|        |                 |        |              | stall: a ``STALLS`` field of   |
+|        |                 |        |              | 4,096 or more was loaded       |
 +--------+-----------------+--------+--------------+--------------------------------+
 | 0x01C  | ``JOBS_DONE``   | RO     | 0x00000000   | jobs completed since the APB   |
 |        |                 |        |              | reset, wraps at 2^32           |
@@ -135,8 +138,10 @@ an error. Every access completes with no wait state, except a DOORBELL write.
 |        |                 |        |              | 0xFFFF                         |
 +--------+-----------------+--------+--------------+--------------------------------+
 
-``ID`` reads 0x44570202 in a build with two lanes. Release 1.0 reads
-version 0x01 and has no ``STALLS``, so its address 0x024 reads 0. Unlisted bits of the
+``ID`` reads 0x44570302 in a build with two lanes. Release 1.1 reads
+version 0x02 and has no bit 2 in ``IRQ_ENABLE`` and ``IRQ_STATUS``. Release
+1.0 reads version 0x01 and has no ``STALLS`` either, so its address 0x024
+reads 0. Unlisted bits of the
 other registers read 0. A
 hardware event that sets a W1C bit in the same ``pclk`` cycle as a write
 clears it leaves the bit set. ``STATUS`` follows the core through
@@ -368,8 +373,46 @@ Interrupts
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, a level on ``pclk``.
 ``IRQ_STATUS`` bit 0 is set each time the APB side learns that one or more
 jobs are done, and bit 1 each time an event sets an ``ERROR`` bit. Software
-clears both by writing 1. ``JOBS_DONE``, ``LAST_CYCLES`` and ``STALLS`` are
-updated in the same ``pclk`` cycle as bit 0.
+clears each bit by writing 1 to it. ``JOBS_DONE``, ``LAST_CYCLES`` and
+``STALLS`` are updated in the same ``pclk`` cycle as bit 0.
+
+Long stall
+----------
+
+``IRQ_STATUS`` bit 2 marks a job that was starved of input or held at its
+output for about a tile's length, so that software need not read ``STALLS``
+after every job. It is set in the ``pclk`` cycle that loads ``STALLS`` and
+sets bit 0, when the new ``STALLS`` value has its input wait or its output
+wait at 4,096 cycles or more, that is when bits 15:12 or bits 31:28 of the
+new value are not all 0. The rules follow from that one condition:
+
+- The threshold is inclusive: a field of 4,095 (0x0FFF) does not set the
+  bit, a field of 4,096 (0x1000) does. Either field alone sets it, and both
+  at once set it once.
+- A saturated field, 0xFFFF, is 4,096 or more and sets the bit.
+- When several jobs are done before one status transfer, ``STALLS``
+  describes the last of them, and so does bit 2: a long stall of an earlier
+  job of the same transfer is not reported.
+- A transfer whose new value is below the threshold in both fields leaves
+  bit 2 as it was. The bit is sticky like bits 0 and 1 and falls only by a
+  write of 1 to bit 2 of ``IRQ_STATUS`` or by the APB reset.
+- A write of 1 to bit 2 in the same ``pclk`` cycle as a load that sets it
+  leaves the bit set, as for bits 0 and 1. A write of 0 changes nothing.
+- ``IRQ_ENABLE`` bit 2 enables bit 2 onto ``irq``. Both bits are 0 after the
+  APB reset. A core reset touches neither; a status transfer that was in
+  flight at a core reset and is taken (see Resets) sets bit 2 by the same
+  rule.
+- An APB read returns the register as it was at the edge at which the read
+  is decided (the first edge with ``apb_psel`` high). A read decided at the
+  very edge that loads ``STALLS`` therefore returns bit 2, like bit 0 and
+  ``STALLS``, from before the load, and every read decided at a later edge
+  returns the new value. ``irq`` rises at the loading edge when bit 2 is
+  enabled, so software that sees ``irq`` high and then reads ``IRQ_STATUS``
+  always finds the bit that raised it.
+
+For example, a dX tile whose output is held by ``m_axis_tready`` = 0 for
+4,100 of its edges reports an output wait of 4,100 (0x1004) and sets bit 2;
+held for 4,095 edges it reports 0x0FFF and leaves bit 2 as it was.
 
 
 Resets
