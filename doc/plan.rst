@@ -1166,3 +1166,162 @@ repair never resizes or removes them, and their inputs are constant, so
 timing never sees a path through them. Spare flops are left off the clock
 tree and off the scan chains, and the scan check of the routed netlist
 allows exactly these flops off the chains.
+
+Release 1.2 by metal-only ECO
+=============================
+
+Release 1.2 adds bit 2 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (long stall)
+and reads version 0x03 in ``ID`` (Leven-DWB interface, section Long stall).
+Release 1.1's base layers are taken as fixed, as they are once a chip's base
+masks are made, so the change is made in metal only, on the spare islands
+that release 1.1 placed. No cell is added, removed, moved or resized, fill
+and tie cells included. A spare cell takes logic by having its tie wires cut
+and its pins wired in metal. The RTL and testbench changes are patches in
+``eco/`` on top of release 1.1's, and the patched copy is synthesized as
+before. Its netlist is the reference for equivalence.
+
+Logic
+-----
+
+The change adds two flops in the APB domain and changes the next state of
+three existing ones: ``irq``, and bits 2 and 8 of ``apb_prdata``. We map it
+by hand onto the spare kinds (``eco/spares-1.2.map``), since there are only
+NAND2, NOR2, inverters, one AO22, two buffers and two scan flops in an
+island, and every spare flop has only ``QN``. Every register resets through
+its data input, as the registers beside it do.
+
++---------------------------+---------------------------------------------------+-------------------------+
+| signal                    | logic                                             | spare cells             |
++===========================+===================================================+=========================+
+| long stall                | OR of ``report_stalls[15:12]`` and ``[31:28]``,   | 5 NAND2, 2 NOR2, 1 INV  |
+|                           | from the eight flops' ``QN``                      |                         |
++---------------------------+---------------------------------------------------+-------------------------+
+| ``irq_status[2]``         | ``reset_n & bit & ~clear | reset_n & set``, with  | 1 flop, 1 AO22, 2 NAND2,|
+|                           | ``set = report_valid & long stall`` and ``clear`` | 2 NOR2, 1 INV           |
+|                           | the write of 1 to bit 2 at 0x018                  |                         |
++---------------------------+---------------------------------------------------+-------------------------+
+| ``irq_enable[2]``         | ``enable_write ? reset_n & pwdata[2] : reset_n &  | 1 flop, 1 AO22, 1 NOR2  |
+|                           | bit``                                             |                         |
++---------------------------+---------------------------------------------------+-------------------------+
+| ``irq``                   | old next state, or both new next states           | 2 NAND2, 1 INV          |
++---------------------------+---------------------------------------------------+-------------------------+
+| ``apb_prdata[2]``         | old next state, or bit 2 of the register at       | 1 AO22, 1 NOR2, 2 INV   |
+|                           | 0x018 or 0x014                                    |                         |
++---------------------------+---------------------------------------------------+-------------------------+
+| ``apb_prdata[8]``         | old next state, or ``reset_n`` and address 0x000  | 2 NOR2, 1 INV           |
++---------------------------+---------------------------------------------------+-------------------------+
+
+That is 26 gates and 2 flops. Where the database already has a net with the
+needed value, the patch taps it. A script (``scripts/eco_spare_map.py``)
+finds each tap by its function: it simulates release 1.1's routed netlist
+over random register and port values, with three addresses in four taken
+from the register map so that decodes and write strobes are frequent, and
+takes the net of that value whose driver is nearest to the spare that uses
+it. The taps are the APB reset in both polarities (leaf buffers of the
+reset tree), the write access, ``apb_pwdata[2]`` alone and with the reset,
+the write strobe of ``IRQ_ENABLE`` in both polarities, the decodes of 0x018
+(true), 0x014 and 0x000 (inverted), and the ``QN`` of ``report_valid`` and
+of the eight stall bits. The write strobe of ``IRQ_STATUS`` has no net of
+its own, so a NAND2 and an inverter make it from the write access and the
+0x018 decode. The same script then simulates the patched netlist against
+the netlist of the patched RTL at every register, clock-gate, macro and
+output endpoint, 28,546 of them, and stops on any difference.
+
+Islands
+-------
+
+The APB registers sit in the south-west corner, between 19 and 26 um east
+and under 6 um north, and the status payload's stall bits between 48 and 64
+um east. Each gate goes to the nearest island that still has a cell of its
+kind, measured from the registers that it feeds, so the logic fills island
+0_0 (18, 22 um) first and island 1_0 (71, 23 um) next. Island 0_0 takes the
+long-stall tree, the next state of bit 2 of ``IRQ_STATUS`` and both new
+flops. Island 1_0 takes the last gate of the tree, the write strobe, the
+next state of bit 2 of ``IRQ_ENABLE`` and the read-data terms. Their AO22
+cells are then gone, so the read multiplexer of bit 2 and the last gate of
+``irq`` go to island 0_1 (14, 78 um).
+
++-----------+------------------------------------------+----------------------+
+| island    | used                                     | spare cells left     |
++===========+==========================================+======================+
+| 0_0       | 2 flops, 4 NAND2, 4 NOR2, 4 INV, 1 AO22, | none                 |
+|           | 2 buffers                                |                      |
++-----------+------------------------------------------+----------------------+
+| 1_0       | 4 NAND2, 4 NOR2, 2 INV, 1 AO22, 1 buffer | 2 flops, 2 INV,      |
+|           |                                          | 1 buffer             |
++-----------+------------------------------------------+----------------------+
+| 0_1       | 1 NAND2, 1 AO22                          | 15                   |
++-----------+------------------------------------------+----------------------+
+| the other | none                                     | 17 each              |
+| twelve    |                                          |                      |
++-----------+------------------------------------------+----------------------+
+
+The longest new connection is the 0x018 decode, which reaches island 1_0 and
+island 0_1 from its driver, 132 um of half-perimeter. Every new path is in
+the APB domain at 10 ns, where such a wire costs well under 1 ns, and a
+spare of drive 1 drives each new net.
+
+Flops, clock and scan
+---------------------
+
+The two spare flops in island 0_0 take their clock from the nearest leaf of
+``pclk`` that is not gated, ``clknet_leaf_5_pclk``, which has 10 loads and
+gets 12. The registers beside them, ``irq_status[1]`` and
+``irq_enable[1]``, are on ``clknet_leaf_6_pclk``, and the stage reports the
+clock arrival at the new flops and at those registers. Each spare flop joins the
+APB scan chain after the nearest APB flop that is not part of a
+synchronizer: its scan input takes the link that entered the next flop, its
+``QN`` drives that flop's scan input, and its scan enable joins the next
+flop's enable net. The APB chain grows from 258 to 260 flops, and the scan
+check's list of flops off the chains shrinks from 30 to 28.
+
+Hold at FF
+----------
+
+Release 1.1's sign-off times one path below +6.8 ps hold at FF, in both
+modes: the scan link into ``u_cmd_cdc.u_core.status_cycles[13]``, at +3.4
+ps. The links into ``collect_cycles[12]`` and ``[13]`` follow at +7.0 and
++7.1 ps, within 0.2 ps of the bar, so all three get a spare buffer in front
+of their scan input, two from island 0_0 and one from island 1_0. The next
+worst paths, two address inputs of a line-buffer macro at +6.8 ps, are left
+as they are, since a buffer there would cost setup on the core clock.
+
+Routing
+-------
+
+Only the 67 nets that gain or lose a pin lose their wiring, the tie nets of
+the used spares among them. The router may move wires that it did not route
+to make way for new ones, so the changed nets are routed in a scratch copy
+of the layout in which every other net is a fixed net of shapes, and their
+wiring is then spliced into the patched DEF. Global and detailed routing
+keep to M2 to M7 and the reserved M7 bands as before, and antenna faults
+are cured by metal alone. The stage checks the spliced layout for opens and
+rule faults and stops on any. The stage is ``eco-1.2`` and has its own
+folder, ``build/dwb/eco-1.2``.
+
+Targets
+-------
+
+These targets were set before the first run of the ``eco-1.2`` stage, from
+the mapping above, and the sign-off configuration of release 1.2 holds
+them.
+
++---------------------------+----------+---------------------------------------------+
+| figure                    | target   | made of                                     |
++===========================+==========+=============================================+
+| cells added, removed,     | 0        | a metal-only change                         |
+| moved and resized         |          |                                             |
++---------------------------+----------+---------------------------------------------+
+| nets rerouted             | 70       | the 67 nets that gain or lose a pin         |
+|                           | at most  |                                             |
++---------------------------+----------+---------------------------------------------+
+| base layers               | as       | same cells in the same places, fill too,    |
+|                           | release  | and no change on M8, M9 or the vias between |
+|                           | 1.1      | them                                        |
++---------------------------+----------+---------------------------------------------+
+| hold at FF                | +6.8 ps  | release 1.0's figure, every mode            |
+|                           | or more  |                                             |
++---------------------------+----------+---------------------------------------------+
+| setup and other hold      | 0 ps or  | every mode, at SS, TT and FF, on the        |
+|                           | more     | extracted layout                            |
++---------------------------+----------+---------------------------------------------+
