@@ -18,16 +18,16 @@ dwb,wire_length_um,718190
 dwb_1_1,bench_acc_back_to_back,7040
 dwb_1_1,bench_dw_tile_cycles,4356
 dwb_1_1,bench_dx_tile_cycles,4133
-dwb_1_1,cell_area_um2,17745.8
+dwb_1_1,cell_area_um2,17733.2
 dwb_1_1,core_area_um2,34989.7
 dwb_1_1,die_area_um2,35819
 dwb_1_1,excepted_endpoints,2840
 dwb_1_1,exceptions,16
-dwb_1_1,hold_slack_ns,0.00681
+dwb_1_1,hold_slack_ns,0.003379
 dwb_1_1,max_delays_ns,10.909
 dwb_1_1,period_ns,0.909
-dwb_1_1,power_mw,102.781
-dwb_1_1,setup_slack_ns,0.020485
+dwb_1_1,power_mw,102.778
+dwb_1_1,setup_slack_ns,0.02081
 dwb_1_1,synth_cells,81972
-dwb_1_1,timed_endpoints,109436
-dwb_1_1,wire_length_um,732544
+dwb_1_1,timed_endpoints,109426
+dwb_1_1,wire_length_um,731127
