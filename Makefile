@@ -131,7 +131,63 @@ $(BUILD)/keys/eco-1.1: $(ECO_DB) $(ECO11_PATCH) FORCE
 	    flow/eco_spares.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py \
 	    flow/shift_report.tcl tools/eco.mk,)
 
+# Release 1.2: a metal-only ECO on release 1.1's spare cells
+# Release 1.1's patches and those of release 1.2 are applied to a copy, the
+# copy is synthesized as before, and the ECO stage wires spare cells of the
+# release 1.1 database by the hand-mapped patch in eco/spares-1.2.map.
+ECO12_PATCHES := $(ECO11_PATCHES) eco/rtl-1.2.patch eco/tb-1.2.patch
+ECO12_MAP := eco/spares-1.2.map
+# Bound on the estimated slew of a changed net. The spare cells have drive
+# 1, and the nets above the timing constraints' 200 ps are the known miss of
+# this change (runs/eco_1_2.rst); the bound stops a map that does worse.
+ECO12_SLEW_LIMIT ?= 450
+ECO12_SRC := $(BUILD)/eco-1.2-src
+ECO12_SYNTH_DIR := $(BUILD)/eco-1.2-synth
+ECO12_DIR := $(BUILD)/eco-1.2
+ECO12_RTL_FILES := $(subst $(ECO11_SRC),$(ECO12_SRC),$(ECO11_RTL_FILES))
+ECO12_SYNTH_NETLIST := $(ECO12_SYNTH_DIR)/dwb.v
+ECO12_PATCH := $(ECO12_SYNTH_DIR)/patch.tcl
+ECO12_DB := $(ECO12_DIR)/dwb.odb
+
+KIT_SEQ_LIBERTY := $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+.PHONY: eco-1.2-src eco-1.2-synth eco-1.2-map eco-1.2
+
+eco-1.2-src: $(ECO12_SRC)/applied
+eco-1.2-synth: $(ECO12_SYNTH_NETLIST)
+eco-1.2-map: $(ECO12_PATCH)
+eco-1.2: $(ECO12_DB)
+
+$(BUILD)/keys/eco-1.2-src: FORCE
+	$(call write_key,$(RTL_FILES) $(shell find tb -type f | sort) $(ECO12_PATCHES),)
+
+$(ECO12_SRC)/applied: $(BUILD)/keys/eco-1.2-src
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	for patch in $(ECO12_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch > $(@D)/$$(basename $$patch .patch).log || exit 1; \
+	done
+	sha256sum $(ECO12_PATCHES) > $@
+
+$(BUILD)/keys/eco-1.2-synth: $(ECO12_SRC)/applied FORCE
+	$(call write_key,$(ECO12_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/eco.mk,LANES=$(LANES))
+
+# Spare cells and connections of the patch, checked against the new netlist
+$(ECO12_PATCH): $(ECO12_SYNTH_NETLIST) $(ECO11_DB) $(ECO12_MAP) scripts/eco_spare_map.py scripts/eco_cones.py
+	python3 scripts/eco_spare_map.py --netlist $(ECO11_DIR)/dwb.v --def $(ECO11_DIR)/dwb.def \
+	    --chains $(ECO11_DIR)/scan_chains.txt --new $(ECO12_SYNTH_NETLIST) --map $(ECO12_MAP) --lef $(KIT_LEF) \
+	    --liberty $(KIT_LOGIC_LIBERTY) $(KIT_SEQ_LIBERTY) --spef $(ECO11_DIR)/dwb.spef --slew-limit $(ECO12_SLEW_LIMIT) --tcl $@ --used $(ECO12_SYNTH_DIR)/used_spares.txt \
+	    --report $(ECO12_SYNTH_DIR)/spares.rpt
+
+$(BUILD)/keys/eco-1.2: $(ECO11_DB) $(ECO12_PATCH) FORCE
+	$(call write_key,$(ECO11_DIR)/dwb.def $(ECO12_PATCH) $(LAYOUT_SDC) $(FLOW_SETUP) flow/eco_metal.tcl flow/eco_metal_route.tcl \
+	    flow/splice_routes.py flow/read_def.tcl flow/eco_metal_finish.tcl tools/route_checks.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py \
+	    flow/shift_report.tcl tools/eco.mk,)
+
 FORCE:
+
+# A failed step leaves no result behind for the next run to take
+.DELETE_ON_ERROR:
 
 clean:
 	rm -rf $(BUILD)
@@ -196,4 +252,31 @@ signoff-1.1: views-1.1
 	    GATE_BUILD=build/gatesim-1.1 GATE_RTL_FILES="$(ECO11_GATE_RTL)" SCAN_OFF_CHAIN='spare_*' || status=1; \
 	$(MAKE) --no-print-directory unit-accumulator || status=1; \
 	[ $$status -eq 0 ] && echo "make signoff-1.1: every step passed" || echo "make signoff-1.1: some step FAILED"; \
+	exit $$status
+
+# Release 1.2: views of the metal-only ECO stage, the whole sign-off of its
+# configuration and the project's own checks on its netlist. The spare
+# flops that the patch leaves unused stay off the chains, and only those.
+ECO12_VIEWS_DIR := $(BUILD)/views-1.2
+ECO12_GATE_RTL := $(ECO12_RTL_FILES) $(sort $(wildcard tb/models/*.sv))
+ECO12_USED := $(ECO12_SYNTH_DIR)/used_spares.txt
+
+.PHONY: views-1.2 signoff-1.2
+views-1.2: $(ECO12_DB)
+	$(MAKE) --no-print-directory views VIEWS_STAGE=$(ECO12_DIR) VIEWS_DIR=$(ECO12_VIEWS_DIR)
+
+signoff-1.2: views-1.2
+	@status=0; \
+	signoff run signoff/dwb_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/check_layout.py $(ECO12_DIR) --stage eco || status=1; \
+	python3 scripts/check_floorplan.py $(PLACE_DIR)/dwb.def || status=1; \
+	python3 scripts/check_spares.py $(ECO12_DIR)/dwb.def --used $(ECO12_USED) || status=1; \
+	python3 scripts/check_lef.py $(ECO12_VIEWS_DIR)/dwb.lef --bands $(ECO12_VIEWS_DIR)/m7_bands.txt --def $(ECO12_DIR)/dwb.def || status=1; \
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO12_DIR)/dwb.v EQUIV_STAGES=$(ECO12_SYNTH_DIR)/stages \
+	    RTL_FILES="$(ECO12_RTL_FILES)" EQUIV_BUILD=build/equiv-1.2 || status=1; \
+	unused=$$(grep -o 'spare_[0-9]*_[0-9]*_flop[0-9]*' $(ECO12_DIR)/dwb.def | sort -u | grep -vxF -f $(ECO12_USED)); \
+	$(MAKE) --no-print-directory scan-shift reset-x NETLIST=$(ECO12_DIR)/dwb.v CHAINS=$(ECO12_DIR)/scan_chains.txt \
+	    GATE_BUILD=build/gatesim-1.2 GATE_RTL_FILES="$(ECO12_GATE_RTL)" SCAN_OFF_CHAIN="$$unused" || status=1; \
+	$(MAKE) --no-print-directory unit-accumulator || status=1; \
+	[ $$status -eq 0 ] && echo "make signoff-1.2: every step passed" || echo "make signoff-1.2: some step FAILED"; \
 	exit $$status

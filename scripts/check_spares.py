@@ -168,6 +168,8 @@ def main():
     parser.add_argument("--grid", help="expected islands as COLUMNSxROWS; by default the highest indices found")
     parser.add_argument("--lef", action="append",
                         help="LEF with the design's cells and macros; by default those of the platform")
+    parser.add_argument("--used", help="file listing the spare cells that an ECO has wired; they must be off the ties "
+                        "with their outputs connected, and reach is measured to the others")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -189,6 +191,14 @@ def main():
             raise CheckError(f"no DEF {args.def_file}")
 
         units, components, pin_nets, net_members = read_def(args.def_file)
+        used = set()
+        if args.used:
+            if not os.path.isfile(args.used):
+                raise CheckError(f"no list of used spares {args.used}")
+            used = {line.strip() for line in open(args.used) if line.strip()}
+            unknown = sorted(used - set(components))
+            if unknown:
+                raise CheckError(f"used spares not in the DEF: {', '.join(unknown[:3])}")
 
         # Spares by island, from the component names
         islands = defaultdict(list)
@@ -243,6 +253,17 @@ def main():
                 kind_masters[kind].add(master)
                 if master not in masters:
                     raise CheckError(f"{name}: cell {master} is in no LEF read")
+                if name in used:
+                    if kind == "tie":
+                        failures.append(f"{name}: a tie cell listed as used")
+                    for pin in sorted(masters[master]["inputs"]):
+                        net = pin_nets.get((name, pin))
+                        if net is None or net in tie_nets:
+                            failures.append(f"{name}/{pin}: used, but on {net or 'no net'}")
+                    for pin in sorted(masters[master]["outputs"]):
+                        if pin_nets.get((name, pin)) is None:
+                            failures.append(f"{name}/{pin}: used, but its output is open")
+                    continue
                 pins_by_net = defaultdict(list)
                 for pin in sorted(masters[master]["inputs"]):
                     net = pin_nets.get((name, pin))
@@ -311,6 +332,8 @@ def main():
         return 1
 
     print(f"islands: {len(islands)} on a {columns} x {rows} grid")
+    if used:
+        print(f"used spares: {len(used)}, reach measured to the others")
     print("spare cells: {} ({})".format(
         sum(kinds.values()),
         ", ".join(f"{kind} {kinds[kind]} {'/'.join(sorted(kind_masters[kind]))}" for kind in ISLAND)))

@@ -304,10 +304,11 @@ def cell_class(cell):
     return match.group(1) if match else cell
 
 
-def simulate(netlist, directions, functions, patterns):
+def simulate(netlist, directions, functions, patterns, ports=None):
     """Values of every net over the given number of random patterns, as
     integers with one bit a pattern. A register output or input port takes
-    the same values in both netlists, drawn from its name."""
+    the same values in both netlists, drawn from its name, unless ports
+    gives an input port its values."""
     mask = (1 << patterns) - 1
     values = {}
 
@@ -317,6 +318,8 @@ def simulate(netlist, directions, functions, patterns):
         source = netlist.driver.get(net)
         if source is None:
             return 0
+        if source[0] == "port" and ports and source[1] in ports:
+            return ports[source[1]]
         if source[0] == "port" or netlist.is_sequential(source[0]):
             seed = hashlib.sha256(repr(source).encode()).digest()
             return int.from_bytes(hashlib.shake_256(seed).digest(patterns // 8), "little")

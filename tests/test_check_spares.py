@@ -76,3 +76,46 @@ def test_missing_def_cannot_run(tmp_path):
     code, output = check(tmp_path / "none.def")
     assert code == 1
     assert "FAIL: check cannot run: no DEF" in output
+
+
+def wired_nand(tmp_path):
+    """The good islands with spare_0_0_nand0 taken off its tie and wired"""
+    wired = tmp_path / "wired.def"
+    text = (CASES / "spares_good.def").read_text()
+    text = text.replace("( spare_0_0_nand0 A ) ( spare_0_0_nand0 B ) ", "")
+    text = text.replace("    - n_and ( u_and Y ) ( u_inv A )\n",
+                        "    - n_and ( u_and Y ) ( u_inv A ) ( spare_0_0_nand0 A ) ( spare_0_0_nand0 B )\n")
+    text = text.replace("NETS 7 ;", "NETS 8 ;\n    - n_spare ( spare_0_0_nand0 Y ) ( u_flop SI )\n      + USE SIGNAL ;")
+    wired.write_text(text)
+    return wired
+
+
+def test_used_spare_passes(tmp_path):
+    used = tmp_path / "used.txt"
+    used.write_text("spare_0_0_nand0\n")
+    code, output = check(wired_nand(tmp_path), "--used", str(used))
+    assert code == 0, output
+    assert "used spares: 1, reach measured to the others" in output
+
+
+def test_wired_spare_not_listed_fails(tmp_path):
+    code, output = check(wired_nand(tmp_path))
+    assert code == 1
+    assert "FAIL: spare_0_0_nand0/A: on n_and, not on spare_0_0_low0 or spare_0_0_low1" in output
+
+
+def test_used_spare_still_tied_fails(tmp_path):
+    used = tmp_path / "used.txt"
+    used.write_text("spare_0_0_nand0\n")
+    code, output = check(CASES / "spares_good.def", "--used", str(used))
+    assert code == 1
+    assert "FAIL: spare_0_0_nand0/A: used, but on spare_0_0_low0" in output
+    assert "FAIL: spare_0_0_nand0/Y: used, but its output is open" in output
+
+
+def test_unknown_used_spare_cannot_run(tmp_path):
+    used = tmp_path / "used.txt"
+    used.write_text("spare_9_9_nand0\n")
+    code, output = check(CASES / "spares_good.def", "--used", str(used))
+    assert code == 1
+    assert "FAIL: check cannot run: used spares not in the DEF: spare_9_9_nand0" in output
