@@ -93,6 +93,9 @@ Registers
 Registers are 32 bits wide at byte addresses. An unlisted address, an
 unaligned one included, reads 0, a write to it is ignored, and neither gives
 an error. Every access completes with no wait state, except a DOORBELL write.
+A read returns each register as it was at the ``pclk`` edge that ends the
+transfer's setup phase, the edge at which the transfer is decided, and a
+change at that edge is not seen.
 ``apb_pslverr`` is 0 except on a refused doorbell.
 
 +--------+-----------------+--------+--------------+--------------------------------+
@@ -402,17 +405,20 @@ new value are not all 0. The rules follow from that one condition:
   APB reset. A core reset touches neither; a status transfer that was in
   flight at a core reset and is taken (see Resets) sets bit 2 by the same
   rule.
-- An APB read returns the register as it was at the edge at which the read
-  is decided (the first edge with ``apb_psel`` high). A read decided at the
-  very edge that loads ``STALLS`` therefore returns bit 2, like bit 0 and
-  ``STALLS``, from before the load, and every read decided at a later edge
-  returns the new value. ``irq`` rises at the loading edge when bit 2 is
+- A read returns the register as it was at the edge that ends its setup
+  phase (see Registers). A read decided at the very edge that loads
+  ``STALLS`` therefore returns bit 2, like bit 0 and ``STALLS``, from
+  before the load, and every read decided at a later edge returns the new
+  value. ``irq`` rises at the loading edge when bit 2 is
   enabled, so software that sees ``irq`` high and then reads ``IRQ_STATUS``
   always finds the bit that raised it.
 
-For example, a dX tile whose output is held by ``m_axis_tready`` = 0 for
-4,100 of its edges reports an output wait of 4,100 (0x1004) and sets bit 2;
-held for 4,095 edges it reports 0x0FFF and leaves bit 2 as it was.
+For example, take a dX tile queued alone whose source holds
+``s_axis_tvalid`` high throughout, so that its input wait is 0. If
+``m_axis_tready`` is 0 at 4,100 of the span's edges at which
+``m_axis_tvalid`` is 1, it reports an output wait of 4,100 (0x1004) and
+sets bit 2. At 4,095 such edges it reports 0x0FFF and leaves bit 2 as it
+was.
 
 
 Resets
@@ -488,8 +494,11 @@ as usual, or lost, and which one is free.
 Which of the two APB cases happens depends on the synchronizer's timing and
 is free. Software reads ``STATUS`` and ``JOBS_DONE`` to learn the outcome. A
 status transfer in flight at an APB reset is either taken after the reset or
-lost with the registers, also free. No request from before a reset is ever
-accepted after the reset ends.
+lost with the registers, also free. A transfer that the APB side took just
+before its reset, while the core still held the request, is taken again
+after the reset, so the same job can be reported on both sides of an APB
+reset, bit 2 included. No doorbell from before a reset is ever accepted
+after the reset ends.
 
 
 Ordering
@@ -550,8 +559,8 @@ follows.
 | input of the next job while one  | Accepted into free row slots, in job order.       |
 | runs                             |                                                   |
 +----------------------------------+---------------------------------------------------+
-| register read while a counter or | Returns the value before or after the change,     |
-| status bit changes               | free.                                             |
+| register read while a counter or | Returns the value as it was at the edge that ends |
+| status bit changes               | the read's setup phase (see Registers).           |
 +----------------------------------+---------------------------------------------------+
 | ``LAST_CYCLES`` and ``STALLS``   | Each read returns its own register. A report that |
 | read in two accesses             | lands between the reads makes them describe two   |

@@ -213,13 +213,17 @@ def main():
     places = read_def_places(args.def_file)
     mask = (1 << args.patterns) - 1
 
-    # Addresses: three patterns in four take a register's address, so that
-    # decodes and write strobes are seen often
+    # Addresses: half the patterns take a register's address and a quarter
+    # one with a single bit flipped, so that decodes and write strobes are
+    # seen often and a decode that ignores an address bit is told apart
     generator = random.Random(12)
     port_values = {f"apb_paddr[{bit}]": 0 for bit in range(12)}
     for pattern in range(args.patterns):
-        if generator.random() < 0.75:
+        draw = generator.random()
+        if draw < 0.5:
             value = 4 * generator.randrange(REGISTERS)
+        elif draw < 0.75:
+            value = (4 * generator.randrange(REGISTERS)) ^ (1 << generator.randrange(12))
         else:
             value = generator.randrange(1 << 12)
         for bit in range(12):
