@@ -181,7 +181,7 @@ $(ECO12_PATCH): $(ECO12_SYNTH_NETLIST) $(ECO11_DB) $(ECO12_MAP) scripts/eco_spar
 
 $(BUILD)/keys/eco-1.2: $(ECO11_DB) $(ECO12_PATCH) FORCE
 	$(call write_key,$(ECO11_DIR)/dwb.def $(ECO12_PATCH) $(LAYOUT_SDC) $(FLOW_SETUP) flow/eco_metal.tcl flow/eco_metal_route.tcl \
-	    flow/splice_routes.py flow/read_def.tcl flow/eco_metal_finish.tcl tools/route_checks.tcl flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py \
+	    flow/splice_routes.py flow/read_def.tcl flow/eco_metal_finish.tcl tools/route_checks.tcl scripts/gds_layer_diff.py flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py \
 	    flow/shift_report.tcl tools/eco.mk,)
 
 FORCE:
@@ -255,8 +255,10 @@ signoff-1.1: views-1.1
 	exit $$status
 
 # Release 1.2: views of the metal-only ECO stage, the whole sign-off of its
-# configuration and the project's own checks on its netlist. The spare
-# flops that the patch leaves unused stay off the chains, and only those.
+# configuration and the project's own checks on its netlist. Every step
+# runs, the views and their checks included, and the target fails if any
+# fails. The spare flops that the patch leaves unused stay off the chains,
+# and only those.
 ECO12_VIEWS_DIR := $(BUILD)/views-1.2
 ECO12_GATE_RTL := $(ECO12_RTL_FILES) $(sort $(wildcard tb/models/*.sv))
 ECO12_USED := $(ECO12_SYNTH_DIR)/used_spares.txt
@@ -265,8 +267,9 @@ ECO12_USED := $(ECO12_SYNTH_DIR)/used_spares.txt
 views-1.2: $(ECO12_DB)
 	$(MAKE) --no-print-directory views VIEWS_STAGE=$(ECO12_DIR) VIEWS_DIR=$(ECO12_VIEWS_DIR)
 
-signoff-1.2: views-1.2
+signoff-1.2: $(ECO12_DB)
 	@status=0; \
+	$(MAKE) --no-print-directory views-1.2 || status=1; \
 	signoff run signoff/dwb_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_layout.py $(ECO12_DIR) --stage eco || status=1; \
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/dwb.def || status=1; \
@@ -280,3 +283,13 @@ signoff-1.2: views-1.2
 	$(MAKE) --no-print-directory unit-accumulator || status=1; \
 	[ $$status -eq 0 ] && echo "make signoff-1.2: every step passed" || echo "make signoff-1.2: some step FAILED"; \
 	exit $$status
+
+# Picture of release 1.2 for the README, with the spare islands and the
+# used spare cells marked
+.PHONY: readme-picture-1.2
+readme-picture-1.2: $(ECO12_DB)
+	klayout -zz -r flow/readme_picture.py -rd def_file=$(ECO12_DIR)/dwb.def -rd png_file=$(ECO12_DIR)/readme.png \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd used_file=$(ECO12_USED) > $(ECO12_DIR)/readme_picture.log 2>&1 \
+	    || { tail -20 $(ECO12_DIR)/readme_picture.log; exit 1; }
+	@grep -E "^macros|^M7 bands|^spares|^wrote" $(ECO12_DIR)/readme_picture.log
+	magick $(ECO12_DIR)/readme.png -colors 64 -strip PNG8:doc/images/dwb_1_2.png

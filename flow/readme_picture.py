@@ -1,6 +1,8 @@
 # Picture of a routed dwb layout for the README: macros by kind and the
-# reserved M7 bands over the signal routing, drawn pale
+# reserved M7 bands over the signal routing, drawn pale, and with a list of
+# used spare cells the spare islands, used cells told apart
 #   klayout -zz -r flow/readme_picture.py -rd def_file=DEF -rd png_file=PNG -rd platform=DIR [-rd width=640]
+#       [-rd used_file=LIST]
 
 import os
 import re
@@ -86,6 +88,41 @@ if "M7.BLK" not in layers or top.shapes(layers["M7.BLK"]).is_empty():
     fail("no M7 blockages in the DEF")
 print(f"M7 bands: {top.shapes(layers['M7.BLK']).size()}")
 
+# Spare islands: a frame round each, and a mark on every spare logic cell,
+# dark when unused and red when an ECO has wired it
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+)\d+$")
+USED_COLOUR = 0xe3121e
+UNUSED_COLOUR = 0x282828
+ISLAND_COLOUR = 0x000000
+spare_layers = None
+if "used_file" in globals():
+    if not os.path.isfile(used_file):
+        fail(f"missing list of used spares {used_file}")
+    used = {line.strip() for line in open(used_file) if line.strip()}
+    spare_layers = [layout.layer(200 + number, 0, kind) for number, kind in enumerate(("used", "unused", "islands"))]
+    half = round(1.6 / layout.dbu)
+    islands = {}
+    marked = {"used": 0, "unused": 0}
+    for inst in top.each_inst():
+        name = inst.property(1) or ""
+        match = SPARE_NAME.match(name)
+        if not match or match.group(3) == "tie":
+            continue
+        # Standard cells are read without geometry, so their origin stands in
+        centre = pya.Point(inst.trans.disp.x, inst.trans.disp.y)
+        box = pya.Box(centre, centre)
+        kind = "used" if name in used else "unused"
+        top.shapes(spare_layers[0 if kind == "used" else 1]).insert(
+            pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+        marked[kind] += 1
+        key = (match.group(1), match.group(2))
+        islands[key] = box if key not in islands else islands[key] + box
+    for box in islands.values():
+        top.shapes(spare_layers[2]).insert(box.enlarged(round(2.5 / layout.dbu), round(2.5 / layout.dbu)))
+    if marked["used"] != len(used):
+        fail(f"{marked['used']} used spares found of the {len(used)} listed")
+    print(f"spares: {len(islands)} islands, {marked['used']} used, {marked['unused']} unused")
+
 # View: routing pale, M7 signal wires darker, then the bands and the macros
 # on top, and the bands' edges over all. The bands use a half-tone stipple,
 # which the oversampling blends into a see-through tint.
@@ -119,6 +156,10 @@ show(layers["M7.BLK"], BAND_COLOUR, BAND_COLOUR, dither=2)
 for index, (_, _, fill, frame) in zip(kind_layers, MACRO_KINDS):
     show(index, fill, frame, width=2)
 show(layers["M7.BLK"], BAND_COLOUR, BAND_COLOUR, dither=1, width=1)
+if spare_layers:
+    show(spare_layers[2], ISLAND_COLOUR, ISLAND_COLOUR, dither=1, width=1)
+    show(spare_layers[1], UNUSED_COLOUR, UNUSED_COLOUR)
+    show(spare_layers[0], USED_COLOUR, USED_COLOUR)
 
 die = top.bbox_per_layer(layers["OUTLINE"])
 box = pya.DBox(die.left, die.bottom, die.right, die.top) * layout.dbu

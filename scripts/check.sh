@@ -51,13 +51,15 @@ start model python3 -m pytest -q tests
 start signoff-rtl signoff run signoff/dwb.toml --only lock,design,bench,coverage,mutants --out build/signoff/rtl
 start layout make eco THREADS="$THREADS"
 
-# Release 1.1: the patched copy's limits, design rules and testbench
-start signoff-rtl-1.1 sh -c 'make eco-1.1-src && signoff run signoff/dwb_1_1.toml --only lock,design,bench --out build/signoff/rtl-1.1'
+# The newest release: the patched copy's limits, design rules and
+# testbench. Release 1.1's testbench leaves CI here to keep its time; its
+# release run and make signoff-1.1 still run it.
+start signoff-rtl-1.2 sh -c 'make eco-1.2-src && signoff run signoff/dwb_1_2.toml --only lock,design,bench --out build/signoff/rtl-1.2'
 finish
 
-# Release 1.1: the ECO stage on release 1.0's database, then its
-# constraints and taps
-start layout-1.1 sh -c "make eco-1.1 THREADS=$THREADS && signoff run signoff/dwb_1_1.toml --early build/dwb/eco-1.1/dwb.def --out build/signoff/early-1.1"
+# Releases 1.1 and 1.2: the two ECO stages from release 1.0's database,
+# each followed by its constraints and taps
+start layout-eco sh -c "make eco-1.1 THREADS=$THREADS && signoff run signoff/dwb_1_1.toml --early build/dwb/eco-1.1/dwb.def --out build/signoff/early-1.1 && make eco-1.2 THREADS=$THREADS && signoff run signoff/dwb_1_2.toml --early build/dwb/eco-1.2/dwb.def --out build/signoff/early-1.2"
 
 # Constraints and taps of the placed block in every mode and corner
 start signoff-early signoff run signoff/dwb.toml --early build/dwb/place/dwb.def --out build/signoff/early
