@@ -41,6 +41,9 @@ $(ECO12_DB): $(BUILD)/keys/eco-1.2
 	    || { tail -20 $(@D)/finish.log; exit 1; }
 	$(TIMED) -a klayout -zz -r flow/merge_gds.py -rd def_file=$(@D)/dwb.def -rd gds_file=$(@D)/dwb.gds \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	python3 scripts/gds_layer_diff.py $(ECO11_DIR)/dwb.gds $(@D)/dwb.gds --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    --report $(@D)/reports/gds_layers.rpt > $(@D)/gds_layers.log 2>&1 || { tail -5 $(@D)/gds_layers.log; exit 1; }
 	@cat $(@D)/reports/before.rpt | head -4; grep -E "^ECO" $(@D)/stage.log $(@D)/route.log $(@D)/finish.log
+	@grep -c "^changed" $(@D)/reports/gds_layers.rpt | sed 's/$$/ GDS layers changed/'
 	@head -2 $(@D)/reports/setup_ss.rpt; head -2 $(@D)/reports/hold.rpt; cat $(@D)/reports/patch_clock.rpt
 	@head -4 $(@D)/reports/shift.rpt
