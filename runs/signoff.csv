@@ -31,3 +31,19 @@ dwb_1_1,setup_slack_ns,0.02081
 dwb_1_1,synth_cells,81972
 dwb_1_1,timed_endpoints,109426
 dwb_1_1,wire_length_um,731127
+dwb_1_2,bench_acc_back_to_back,7040
+dwb_1_2,bench_dw_tile_cycles,4356
+dwb_1_2,bench_dx_tile_cycles,4133
+dwb_1_2,cell_area_um2,17733.2
+dwb_1_2,core_area_um2,34989.7
+dwb_1_2,die_area_um2,35819
+dwb_1_2,excepted_endpoints,2844
+dwb_1_2,exceptions,16
+dwb_1_2,hold_slack_ns,0.006837
+dwb_1_2,max_delays_ns,10.909
+dwb_1_2,period_ns,0.909
+dwb_1_2,power_mw,102.717
+dwb_1_2,setup_slack_ns,0.02081
+dwb_1_2,synth_cells,82294
+dwb_1_2,timed_endpoints,109434
+dwb_1_2,wire_length_um,733064
