@@ -2,17 +2,20 @@
 Leven-DWB design review
 =======================
 
-Before design work the architecture was checked by engineers who had no part
-in it, each fault with a concrete case worked step by step. Rows 1 to 10 are
-those faults, rows 11 to 14 were found while the design was detailed, and
-rows 15 to 17 in a review of the signed-off block. Rows 18 to 28 come from
-a review of release 1.1's change (the ``STALLS`` register and its ECO),
-made on its specification and ECO plan before the patch was written, by
-engineers who had no part in it.
-The design described in Leven-DWB specification carries every fix. The status
-column gives the state after the whole sign-off run on route-6 for rows 1 to
-17, and after release 1.1's release run for rows 18 to 28 (see the run
-table): a run named there passed.
+Before design work the architecture was reviewed, each fault with a
+concrete case worked step by step. Rows 1 to 10 are those faults, rows 11
+to 14 were found while the design was detailed, and rows 15 to 17 in a
+review of the signed-off block. Rows 18 to 28 come from a review of release
+1.1's change (the ``STALLS`` register and its ECO), made on its
+specification and ECO plan before the patch was written. Rows 29 to 42 come
+from a review of release 1.2's change (the long-stall bit and its
+metal-only ECO), made on its specification, the ECO plan with its first
+gate map, and the first run of the ECO stage. The design described in
+Leven-DWB specification carries every fix. The status column gives the
+state after the whole sign-off run on route-6 for rows 1 to 17, after
+release 1.1's release run for rows 18 to 28, and after release 1.2's
+release run for rows 29 to 42 (see the run table): a run named there
+passed, and an open row says what is left.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +314,128 @@ table): a run named there passed.
      - ECO stage's chain record (``scan_chains.txt``) and ``make
        scan-shift``
      - passes in rel-1.1
+   * - 29
+     - The first gate map put gates in the nearest island with a cell of
+       their kind, so the logic zig-zagged between islands 0_0, 1_0 and
+       0_1 on drive-1 cells; 99 pins broke the 200 ps slew limit at SS,
+       up to 437 ps.
+     - electrical limit
+     - The map script chooses spare cells by estimated slew and wire, the
+       stall bits nearest island 1_0 are joined there and sent on through
+       a spare buffer, stronger existing nets are tapped, and the new
+       wires run on M4 to M7. The islands near the APB corner still hold
+       too few cells for the change, so nets between islands remain.
+     - sign-off electrical check
+     - open: 74 pins over at SS, worst 330 ps, listed in
+       ``signoff/pending``
+   * - 30
+     - The layout's own timing sees the APB reset through the reset
+       synchronizer's test bypass and times it against the reset's 909 ps
+       bound; the first map missed that by 192 ps at ``irq``.
+     - timing (layout constraints)
+     - Sign-off holds ``test_mode`` at 0 in the functional mode, where the
+       bypass is off, and bounds the reset at 10 ns in shift mode; the
+       plan says that the layout's figure is its own.
+     - sign-off slack in both modes
+     - passes in rel-1.2
+   * - 31
+     - Of the three scan links planned for hold buffers, only the one into
+       ``status_cycles[13]`` is timed below +6.8 ps at FF; the other two
+       used island 0_0's buffers, and one came from 69 um away and broke
+       the slew limit itself.
+     - timing
+     - Only the link into ``status_cycles[13]`` gets a spare buffer.
+     - sign-off slack and the goal on ``hold_slack_ns``
+     - passes in rel-1.2
+   * - 32
+     - New wires change the coupling of untouched neighbours, about 530
+       nets in the first run, clock nets among them, and the +6.8 ps hold
+       goal had only 0.02 ps to spare on two line-buffer address inputs.
+     - timing risk
+     - Judged on the extracted layout by sign-off, every corner and mode.
+     - sign-off slack and goals
+     - passes in rel-1.2
+   * - 33
+     - A map that failed its check left its Tcl file behind, and the next
+       make took it as up to date.
+     - build
+     - The script writes the Tcl file only after every check, and the
+       Makefile deletes the target of any failed recipe.
+     - ``make eco-1.2-map``
+     - done
+   * - 34
+     - The splice of the first runs could carry faults that the scratch
+       route did not show (a loop, end-of-line spacing), the router's own
+       check commands stood in a flow script, and the plan promised an
+       antenna cure that the kit cannot judge.
+     - risk, portability
+     - The last session checks the spliced layout for opens and rule
+       faults and stops on any; the router's own checks moved to
+       ``tools/``; antenna is not applicable in the kit and the plan no
+       longer names it.
+     - ECO stage's last session
+     - passes in rel-1.2
+   * - 35
+     - The database rebuilt from the spliced DEF lost ``dont_touch`` on
+       the 285 spare cells.
+     - risk
+     - The last session sets it again on every spare cell.
+     - ECO stage
+     - done
+   * - 36
+     - There was no sign-off target for release 1.2, and release 1.1's
+       spare and scan checks would fail by design once spares are wired.
+     - untestable
+     - ``make signoff-1.2``; the spare check takes the list of used spares
+       and the scan check allows exactly the 28 unused spare flops off the
+       chains.
+     - ``make signoff-1.2``
+     - passes in rel-1.2
+   * - 37
+     - The random addresses of the map script never took some single-bit
+       neighbours of the register addresses, so a decode that ignores one
+       address bit could pass as a tap.
+     - risk
+     - A quarter of the patterns take a register address with one bit
+       flipped; the chosen taps are unchanged.
+     - the map script's endpoint comparison; sign-off equiv
+     - passes in rel-1.2
+   * - 38
+     - The Ordering table left a read during a change free, while the new
+       section made it exact, and "the first edge with ``apb_psel`` high"
+       is wrong for back-to-back transfers.
+     - documentation
+     - One rule under Registers: a read returns the register as it was at
+       the edge that ends its setup phase.
+     - bench run errors (reads at and after the loading edge)
+     - passes in rel-1.2
+   * - 39
+     - The example of 4,100 and 4,095 held edges lacked the conditions
+       that make the counts exact.
+     - documentation
+     - The example names a job queued alone, its source always valid, and
+       edges at which ``m_axis_tvalid`` is 1.
+     - bench run errors (4,095 and 4,096 on each field)
+     - passes in rel-1.2
+   * - 40
+     - A status transfer taken just before an APB reset is taken again
+       after it, which the closing sentence of Resets forbade.
+     - documentation
+     - The sentence now concerns doorbells, and the second report is
+       stated.
+     - none: no bench case sets bit 2 across an APB reset
+     - open: listed as a weakness of the bench
+   * - 41
+     - ``runs/signoff.csv`` gave release 1.1 a hold of 6.81 ps from a
+       layout before the last repair.
+     - documentation
+     - Release 1.1's rows renewed by a whole sign-off run with
+       ``--record``.
+     - sign-off record check of ``dwb_1_1``
+     - done
+   * - 42
+     - The stage's clock report printed no arrival for core-domain flops.
+     - report
+     - Each flop is reported on its own clock.
+     - ECO stage report ``patch_clock.rpt``
+     - done

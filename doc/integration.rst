@@ -494,6 +494,77 @@ flops are on no clock tree and no scan chain, so a fix that uses one must
 also connect its clock (and, to keep full scan, its scan input and enable).
 No standard cell lies farther than about 36 um from a spare cell.
 
+Release 1.2
+===========
+
+Release 1.2 is a metal-only ECO on release 1.1's routed database: no cell
+is added, removed, moved or resized, fill and tie cells included, and the
+change is made on release 1.1's spare cells. Ports, pins, pin order,
+outline, placement and every base layer are those of release 1.1. What
+changes for the top:
+
+- ``IRQ_STATUS`` bit 2 (long stall) and its enable, ``IRQ_ENABLE`` bit 2,
+  which ``irq`` follows as it follows bits 0 and 1; ``ID`` reads version
+  0x03 (0x44570304). Software of release 1.1 that writes 0 to the upper
+  bits of ``IRQ_ENABLE`` sees no change.
+- The masks that change are those of the wiring from M1 to M7 and of the
+  vias V1 to V6. V0 and everything below it, V7, M8, V8 and M9 are
+  unchanged (``reports/gds_layers.rpt`` of the ECO stage, from a layer-by-
+  layer comparison of the two GDS files). M1 changes only by the landing
+  pads of new V1 vias.
+- The hand-off views are rebuilt from the ECO stage
+  (``build/dwb/views-1.2``), one session for each corner.
+- The APB chain (chain 15) grows from 258 to 260 flops with the two spare
+  flops that hold the new bits. The core chains are unchanged.
+
++----------------------------+----------+------------------------+
+| chains                     | clock    | flops each             |
++============================+==========+========================+
+| 0 to 14                    | ``clk``  | 1,737 to 1,773         |
++----------------------------+----------+------------------------+
+| 15                         | ``pclk`` | 260                    |
++----------------------------+----------+------------------------+
+
+The spare cells that the change uses and those that are left:
+
++-----------+-------------------------------------------+--------------------------+
+| island    | used                                      | left                     |
++===========+===========================================+==========================+
+| 0_0       | flop1, nand1 to 3, nor0 to 3, inv0, inv1, | flop0, nand0, inv2, buf0 |
+|           | inv3, mux0, buf1                          |                          |
++-----------+-------------------------------------------+--------------------------+
+| 1_0       | flop1, nand0 to 3, nor0 to 3, inv0, inv1, | flop0, inv2, inv3, buf1  |
+|           | mux0, buf0                                |                          |
++-----------+-------------------------------------------+--------------------------+
+| 0_1       | nand0, nand2, inv2, mux0                  | 13 cells                 |
++-----------+-------------------------------------------+--------------------------+
+| 1_1       | inv0                                      | 16 cells                 |
++-----------+-------------------------------------------+--------------------------+
+| the other | none                                      | 17 cells each            |
+| eleven    |                                           |                          |
++-----------+-------------------------------------------+--------------------------+
+
+``spare_1_0_flop1`` holds ``IRQ_STATUS`` bit 2 and ``spare_0_0_flop1``
+holds ``IRQ_ENABLE`` bit 2. The islands at the APB corner are nearly used
+up, and the change does not meet the constraints' 200 ps slew limit at SS
+on nets between islands (Leven-DWB specification, section Release 1.2 by
+metal-only ECO). A later fix near the APB registers will find four cells
+in each of islands 0_0 and 1_0.
+
+The Liberty models ask more hold at ``apb_paddr`` than the flat block:
+up to 17.8 ps in release 1.1, and 21.2 ps at SS in release 1.2, at
+``apb_paddr[2]`` rising and ``apb_paddr[3]`` falling, over the model
+check's 20 ps bound. Those two edges both select addresses 0x004 and
+0x014. The flat block's paths from them were traced to every register by
+the port-timing script and, for this study, to the clock-gate enables,
+whose worst is ``u_job_clock_gate``, and none needs the model's figure.
+At the flat block's worst endpoint for that edge, ``apb_pslverr``, the data
+arrives falling and the flop's hold is +10.4 ps, while for rising data it
+is -11.2 ps: 21.6 ps apart, close to the models' excess. That points at the
+model writer pairing the port's edge with the other data edge's hold time
+on this inverting path, but it was not confirmed. The figure is pessimistic: a top that meets the
+models' hold meets the block's, at the cost of some hold buffers.
+
 What is signed off and what rests on estimates
 ==============================================
 

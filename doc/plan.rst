@@ -1185,20 +1185,23 @@ Logic
 
 The change adds two flops in the APB domain and changes the next state of
 three existing ones: ``irq``, and bits 2 and 8 of ``apb_prdata``. We map it
-by hand onto the spare kinds (``eco/spares-1.2.map``), since there are only
-NAND2, NOR2, inverters, one AO22, two buffers and two scan flops in an
-island, and every spare flop has only ``QN``. Every register resets through
-its data input, as the registers beside it do.
+by hand onto the spare kinds (``eco/spares-1.2.map``), since an island holds
+only NAND2, NOR2, inverters, one AO22, two buffers and two scan flops, and
+every spare flop has only ``QN``. Every register resets through its data
+input, as the registers beside it do, and an AO22 with both inputs of a
+pair tied together serves as a two-input OR where one is short.
 
 +---------------------------+---------------------------------------------------+-------------------------+
 | signal                    | logic                                             | spare cells             |
 +===========================+===================================================+=========================+
-| long stall                | OR of ``report_stalls[15:12]`` and ``[31:28]``,   | 5 NAND2, 2 NOR2, 1 INV  |
-|                           | from the eight flops' ``QN``                      |                         |
+| long stall                | OR of ``report_stalls[15:12]`` and ``[31:28]``,   | 5 NAND2, 2 NOR2, 2 INV, |
+|                           | from the eight flops' ``QN``; bits 28, 29 and 31  | 1 buffer                |
+|                           | are joined in island 1_0 and a buffer carries the |                         |
+|                           | result                                            |                         |
 +---------------------------+---------------------------------------------------+-------------------------+
-| ``irq_status[2]``         | ``reset_n & bit & ~clear | reset_n & set``, with  | 1 flop, 1 AO22, 2 NAND2,|
-|                           | ``set = report_valid & long stall`` and ``clear`` | 2 NOR2, 1 INV           |
-|                           | the write of 1 to bit 2 at 0x018                  |                         |
+| ``irq_status[2]``         | ``reset_n & bit & ~clear | reset_n & report_valid | 1 flop, 1 AO22, 2 NAND2,|
+|                           | & long stall``, ``clear`` the write of 1 to bit 2 | 2 NOR2, 1 INV           |
+|                           | at 0x018                                          |                         |
 +---------------------------+---------------------------------------------------+-------------------------+
 | ``irq_enable[2]``         | ``enable_write ? reset_n & pwdata[2] : reset_n &  | 1 flop, 1 AO22, 1 NOR2  |
 |                           | bit``                                             |                         |
@@ -1211,100 +1214,117 @@ its data input, as the registers beside it do.
 | ``apb_prdata[8]``         | old next state, or ``reset_n`` and address 0x000  | 2 NOR2, 1 INV           |
 +---------------------------+---------------------------------------------------+-------------------------+
 
-That is 26 gates and 2 flops. Where the database already has a net with the
-needed value, the patch taps it. A script (``scripts/eco_spare_map.py``)
-finds each tap by its function: it simulates release 1.1's routed netlist
-over random register and port values, with three addresses in four taken
-from the register map so that decodes and write strobes are frequent, and
-takes the net of that value whose driver is nearest to the spare that uses
-it. The taps are the APB reset in both polarities (leaf buffers of the
-reset tree), the write access, ``apb_pwdata[2]`` alone and with the reset,
-the write strobe of ``IRQ_ENABLE`` in both polarities, the decodes of 0x018
-(true), 0x014 and 0x000 (inverted), and the ``QN`` of ``report_valid`` and
-of the eight stall bits. The write strobe of ``IRQ_STATUS`` has no net of
-its own, so a NAND2 and an inverter make it from the write access and the
-0x018 decode. The same script then simulates the patched netlist against
-the netlist of the patched RTL at every register, clock-gate, macro and
-output endpoint, 28,546 of them, and stops on any difference.
+That is 28 gates, a buffer and 2 flops. Where the database already has a
+net with the needed value, the patch taps it. A script
+(``scripts/eco_spare_map.py``) finds each tap by its function: it simulates
+release 1.1's routed netlist over random register and port values, with
+half the addresses taken from the register map and a quarter of them with
+one bit flipped, so that decodes and write strobes are frequent and a
+decode that ignores a bit is told apart. The taps are the APB reset, the
+write access, ``apb_pwdata[2]`` with the reset, the write strobe of
+``IRQ_ENABLE`` in both polarities, the decodes of 0x018 (true), 0x014 and
+0x000 (inverted), and the ``QN`` of ``report_valid`` and of the eight stall
+bits. The write strobe of ``IRQ_STATUS`` has no net of its own, so a NAND2
+and an inverter make it from the write access and the 0x018 decode. The
+same script then simulates the patched netlist against the netlist of the
+patched RTL at every register, clock-gate, macro and output endpoint,
+28,546 of them, and stops on any difference.
 
-Islands
--------
+Spare cells
+-----------
 
-The APB registers sit in the south-west corner, between 19 and 26 um east
-and under 6 um north, and the status payload's stall bits between 48 and 64
-um east. Each gate goes to the nearest island that still has a cell of its
-kind, measured from the registers that it feeds, so the logic fills island
-0_0 (18, 22 um) first and island 1_0 (71, 23 um) next. Island 0_0 takes the
-long-stall tree, the next state of bit 2 of ``IRQ_STATUS`` and both new
-flops. Island 1_0 takes the last gate of the tree, the write strobe, the
-next state of bit 2 of ``IRQ_ENABLE`` and the read-data terms. Their AO22
-cells are then gone, so the read multiplexer of bit 2 and the last gate of
-``irq`` go to island 0_1 (14, 78 um).
+The APB registers sit in the south-west corner, between 16 and 26 um east
+and under 6 um north, and the payload's stall bits between 36 and 64 um
+east and under 16 um north. The nearest islands are 0_0 (18 to 26 um east,
+22 um north), 1_0 (69 to 75 um east, 23 to 30 um north) and 0_1 (14 um
+east, 78 um north), 45 to 55 um apart. Each spare has drive 1 and reaches
+about 40 um of wire within the constraints' 200 ps slew at SS, against
+0.25 to 0.3 fF a micron of extracted wire; a spare buffer reaches about
+twice that.
+
+The script estimates the load and slew of every net that gains a pin from
+release 1.1's extracted parasitics, the added wire and the Liberty tables,
+and chooses the spare of each gate by a search over moves and swaps that
+lowers the estimated slew above 120 ps and the added wire. Island 0_0
+takes the read-data and ``irq`` terms and the enable bit, island 1_0 the
+stall bits 28, 29 and 31, the rest of the long-stall tree and the status
+bit, and island 0_1 the read multiplexer of bit 2 and two more gates. One
+inverter comes from island 1_1.
 
 +-----------+------------------------------------------+----------------------+
 | island    | used                                     | spare cells left     |
 +===========+==========================================+======================+
-| 0_0       | 2 flops, 4 NAND2, 4 NOR2, 4 INV, 1 AO22, | none                 |
-|           | 2 buffers                                |                      |
+| 0_0       | 1 flop, 3 NAND2, 4 NOR2, 3 INV, 1 AO22,  | 1 flop, 1 NAND2,     |
+|           | 1 buffer                                 | 1 INV, 1 buffer      |
 +-----------+------------------------------------------+----------------------+
-| 1_0       | 4 NAND2, 4 NOR2, 2 INV, 1 AO22, 1 buffer | 2 flops, 2 INV,      |
-|           |                                          | 1 buffer             |
+| 1_0       | 1 flop, 4 NAND2, 4 NOR2, 2 INV, 1 AO22,  | 1 flop, 2 INV,       |
+|           | 1 buffer                                 | 1 buffer             |
 +-----------+------------------------------------------+----------------------+
-| 0_1       | 1 NAND2, 1 AO22                          | 15                   |
+| 0_1       | 2 NAND2, 1 INV, 1 AO22                   | 13                   |
++-----------+------------------------------------------+----------------------+
+| 1_1       | 1 INV                                    | 16                   |
 +-----------+------------------------------------------+----------------------+
 | the other | none                                     | 17 each              |
-| twelve    |                                          |                      |
+| eleven    |                                          |                      |
 +-----------+------------------------------------------+----------------------+
 
-The longest new connection is the 0x018 decode, which reaches island 1_0 and
-island 0_1 from its driver, 132 um of half-perimeter. Every new path is in
-the APB domain at 10 ns, where such a wire costs well under 1 ns, and a
-spare of drive 1 drives each new net.
+The longest new connection joins islands 1_0 and 0_1 (the kept status bit
+to the read multiplexer), 106 um of half-perimeter. The islands near the
+APB corner hold too few cells of the right kinds for this change, so
+several new nets cross between islands on drive-1 cells, and the slew limit
+is not met there (see Release 1.2 result below).
 
 Flops, clock and scan
 ---------------------
 
-The two spare flops in island 0_0 take their clock from the nearest leaf of
-``pclk`` that is not gated, ``clknet_leaf_5_pclk``, which has 10 loads and
-gets 12. The registers beside them, ``irq_status[1]`` and
-``irq_enable[1]``, are on ``clknet_leaf_6_pclk``, and the stage reports the
-clock arrival at the new flops and at those registers. Each spare flop joins the
-APB scan chain after the nearest APB flop that is not part of a
-synchronizer: its scan input takes the link that entered the next flop, its
-``QN`` drives that flop's scan input, and its scan enable joins the next
-flop's enable net. The APB chain grows from 258 to 260 flops, and the scan
-check's list of flops off the chains shrinks from 30 to 28.
+Each spare flop takes its clock from the nearest leaf of ``pclk`` that is
+not gated. ``irq_enable[2]`` sits in island 0_0 on ``clknet_leaf_5_pclk``,
+and ``irq_status[2]`` in island 1_0 on ``clknet_leaf_6_pclk``, the leaf of
+``irq_status[1]``. The stage reports the clock arrival at the new flops and
+at the registers beside them. Each spare flop joins the APB scan chain
+after the nearest APB flop that is not part of a synchronizer: its scan
+input takes the link that entered the next flop, its ``QN`` drives that
+flop's scan input, and its scan enable joins the next flop's enable net.
+The APB chain grows from 258 to 260 flops, and the scan check's list of
+flops off the chains shrinks from 30 to the 28 spare flops left.
 
 Hold at FF
 ----------
 
 Release 1.1's sign-off times one path below +6.8 ps hold at FF, in both
 modes: the scan link into ``u_cmd_cdc.u_core.status_cycles[13]``, at +3.4
-ps. The links into ``collect_cycles[12]`` and ``[13]`` follow at +7.0 and
-+7.1 ps, within 0.2 ps of the bar, so all three get a spare buffer in front
-of their scan input, two from island 0_0 and one from island 1_0. The next
-worst paths, two address inputs of a line-buffer macro at +6.8 ps, are left
-as they are, since a buffer there would cost setup on the core clock.
+ps. It gets a spare buffer from island 0_0 in front of its scan input. The
+next ones, two address inputs of a line-buffer macro at +6.8 ps and the
+links into ``collect_cycles[12]`` and ``[13]`` at +7.0 and +7.1 ps, are at
+or above the bar and are left as they are.
 
 Routing
 -------
 
-Only the 67 nets that gain or lose a pin lose their wiring, the tie nets of
-the used spares among them. The router may move wires that it did not route
-to make way for new ones, so the changed nets are routed in a scratch copy
-of the layout in which every other net is a fixed net of shapes, and their
-wiring is then spliced into the patched DEF. Global and detailed routing
-keep to M2 to M7 and the reserved M7 bands as before, and antenna faults
-are cured by metal alone. The stage checks the spliced layout for opens and
-rule faults and stops on any. The stage is ``eco-1.2`` and has its own
-folder, ``build/dwb/eco-1.2``.
+Only the nets that gain or lose a pin lose their wiring, 64 of them, the
+tie nets of the used spares among them. The router may move wires that it
+did not route to make way for new ones, so the changed nets are routed in
+a scratch copy of the layout in which every other net is a fixed net of
+shapes, and their wiring is then spliced into the patched DEF. Global
+routing there holds back nine tenths of M2 and M3, so that the new wires
+run on M4 to M7 and the lower layers serve the pins, and keeps out of the
+reserved M7 bands. The last session reads the spliced DEF, checks it for
+opens and routing rule faults, stops on any, and sets ``dont_touch`` on the
+spare cells again, which the DEF does not carry. The stage is ``eco-1.2``
+and has its own folder, ``build/dwb/eco-1.2``.
+
+Note that the layout's own timing sees the APB reset through the reset
+synchronizer's test bypass, which its constraints leave free, and times
+those paths against the reset's 909 ps bound. Sign-off holds
+``test_mode`` at 0 in the functional mode and bounds the reset at 10 ns in
+shift mode, so those figures are the layout's alone.
 
 Targets
 -------
 
 These targets were set before the first run of the ``eco-1.2`` stage, from
-the mapping above, and the sign-off configuration of release 1.2 holds
-them.
+the first gate map, which changed 67 nets, and the sign-off configuration
+of release 1.2 holds them. The final map changes 64.
 
 +---------------------------+----------+---------------------------------------------+
 | figure                    | target   | made of                                     |
@@ -1325,3 +1345,17 @@ them.
 | setup and other hold      | 0 ps or  | every mode, at SS, TT and FF, on the        |
 |                           | more     | extracted layout                            |
 +---------------------------+----------+---------------------------------------------+
+
+Release 1.2 result
+------------------
+
+Every target above is met, but the change does not meet the timing
+constraints' 200 ps slew limit at SS on the nets between islands, worst
+330 ps (``runs/eco_1_2.rst``). Three mappings
+were tried: the nearest island for each gate, the same with the new wires
+held to upper layers and wider spacing, and the final map with its logic
+rebuilt for the islands and its cells chosen by estimated slew. The spare
+islands of release 1.1 therefore serve a change of a few gates near any
+cell, as planned, but not one of about 30 gates in one corner. A later
+release that expects such changes needs more spare cells near the APB
+registers, or spare buffers of higher drive, which are base-layer changes.

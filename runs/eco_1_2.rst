@@ -1,0 +1,137 @@
+The release 1.2 ECO (eco-1.2)
+=============================
+
+The ``eco-1.2`` stage adds the long-stall bit of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` and ``ID`` version 0x03 to release 1.1's routed database, in
+metal only, on release 1.1's spare cells. Its inputs are
+``eco/rtl-1.2.patch`` (synthesized with release 1.0's script for the
+equivalence reference) and ``eco/spares-1.2.map``, the change written by
+hand in the spare cells' kinds. The targets in Leven-DWB specification,
+section Release 1.2 by metal-only ECO, were committed in ``6fb001b``,
+before the first run of the stage. The figures below come from the stage's
+reports (flow timing) and from the whole sign-off run with ``--record`` on
+the same build, which ``4d3c6f9`` recorded (``SIGNOFF OPEN dwb_1_2: 28
+passed; open: electrical``).
+
+What the stage changed
+----------------------
+
+No cell was added, removed, moved or resized: sign-off's frozen check kept
+ports, pins, pin order, outline, placement and base layers, and the
+supply grid's layers V7, M8, V8 and M9, against release 1.1's DEF, with no
+exception (10 of 10 items).
+
++-----------------------------+----------------------------------------------+
+| figure                      | value                                        |
++=============================+==============================================+
+| spare cells used            | 31 of 255: island 0_0 13 (1 flop, 3 NAND2,   |
+|                             | 4 NOR2, 3 INV, 1 AO22, 1 buffer), 1_0 13     |
+|                             | (1 flop, 4 NAND2, 4 NOR2, 2 INV, 1 AO22,     |
+|                             | 1 buffer), 0_1 4 (2 NAND2, 1 INV, 1 AO22),   |
+|                             | 1_1 1 INV                                    |
++-----------------------------+----------------------------------------------+
+| tie connections cut         | 63 spare inputs taken off 7 tie nets         |
++-----------------------------+----------------------------------------------+
+| nets that gained or lost a  | 64, every one of them routed again and       |
+| pin                         | nothing else                                 |
++-----------------------------+----------------------------------------------+
+| nets rerouted (sign-off)    | 64, target at most 70                        |
++-----------------------------+----------------------------------------------+
+| GDS layers changed          | M1 (landing pads of V1 only), V1, M2, V2,    |
+|                             | M3, V3, M4, V4, M5, V5, M6, V6, M7           |
++-----------------------------+----------------------------------------------+
+| GDS layers unchanged        | everything below V1, V7, M8, V8, M9, and the |
+|                             | pin and label layers                         |
++-----------------------------+----------------------------------------------+
+
+The layer list comes from ``reports/gds_layers.rpt`` of the stage, which
+compares the two GDS files layer by layer (the top cell's own shapes as
+merged regions, and its via and cell instances by placement)::
+
+  changed 19/0 (M1 drawing): 129 added VIA_VIA12, 101 removed VIA_VIA12
+  changed 40/0 (M4 drawing): 11.965 um2 of own shapes differ, 356 added VIA_VIA34, 633 added VIA_VIA45, ...
+  changed 70/0 (M7 drawing): 5.272 um2 of own shapes differ, 59 added VIA_VIA67, 12 removed VIA_VIA67
+
+Timing
+------
+
++------------------------------+----------------------+----------------------+
+| sign-off figure              | release 1.1          | release 1.2          |
++==============================+======================+======================+
+| setup, worst over modes and  | +20.8 ps             | +20.8 ps             |
+| corners                      |                      |                      |
++------------------------------+----------------------+----------------------+
+| hold, worst (at FF)          | +3.4 ps              | +6.84 ps             |
++------------------------------+----------------------+----------------------+
+| slew at SS, 200 ps limit     | met                  | 74 pins over, worst  |
+|                              |                      | 330 ps               |
++------------------------------+----------------------+----------------------+
+
+The scan link into ``u_cmd_cdc.u_core.status_cycles[13]``, at +3.4 ps in
+release 1.1, now passes through ``spare_0_0_buf1``, 21 um from it, and the
+stage times its hold at FF at +45.9 ps. The new logic sits in the APB
+domain at 10 ns, so its setup has hundreds of picoseconds to spare; the
+stage's worst paths into the patch's registers at FF::
+
+  spare_1_0_flop1/D (SDFHx1_ASAP7_75t_R)  893.8  333.3  560.6 (MET)
+  spare_0_0_flop1/D (SDFHx1_ASAP7_75t_R)  896.5  267.8  628.7 (MET)
+  spare_0_0_flop1/D hold                   152.4  204.3   52.0 (MET)
+  u_cmd_cdc.u_core.status_cycles[13]$_DFF_P_/SI hold  230.3  276.2  45.9 (MET)
+
+The layout's own timing shows ``irq`` at -97.6 ps on a path from
+``presetn`` through the reset synchronizer's test bypass, against the
+reset's 909 ps bound. The layout leaves ``test_mode`` free; sign-off holds
+it at 0 in the functional mode, where the bypass is off, and bounds the
+reset at 10 ns in shift mode, and its slack check passes in both.
+
+The new flops take their clock from the nearest ungated leaf of ``pclk``.
+At FF, ``irq_enable[2]`` (``spare_0_0_flop1``, ``clknet_leaf_5_pclk``, 11
+loads after the change) sees the clock at 131.6 ps and ``irq_status[2]``
+(``spare_1_0_flop1``, ``clknet_leaf_6_pclk``, 10 loads) at 140.3 ps. The
+registers of the same bits 1, ``irq_status[1]`` and ``irq_enable[1]``, see
+it at 129.7 and 129.8 ps. Sign-off's clock check passes with a worst
+clock-pin slew of 59.0 ps at TT against its 60 ps.
+
+The slew limit
+--------------
+
+The spare cells have drive 1, and an island holds 13 logic cells. The
+islands nearest the APB registers lie 20 um (0_0) and about 50 um (1_0 and
+0_1) from them, and 45 to 55 um from each other. Extracted wire here is
+0.15 to 0.33 fF a micron, 0.25 on average, so a drive-1 cell meets the
+constraints' 200 ps slew at SS only up to about 40 um of wire, and a spare
+buffer up to about 80. The change needs 28 gates near the APB corner, more
+than island 0_0 holds, and every mapping therefore has nets between
+islands.
+
++-----------+----------------------------------------------+-------------------------+
+| attempt   | mapping and routing                          | slew at SS over 200 ps  |
++===========+==============================================+=========================+
+| 1         | each gate in the nearest island with a cell  | 99 pins in the stage's  |
+|           | of its kind; routing as the flow's           | report, worst 437 ps    |
++-----------+----------------------------------------------+-------------------------+
+| 2         | the same map, with the new wires held to M4  | worst 422 ps, and 480   |
+|           | and above, and then at double spacing        | ps with double spacing  |
++-----------+----------------------------------------------+-------------------------+
+| 3         | logic rebuilt for the islands (three AO22    | 74 pins in sign-off,    |
+|           | forms, stall bits 28, 29 and 31 joined in    | worst 330 ps            |
+|           | island 1_0 and carried on by a spare         | (``spare_0_1_mux0/A2``) |
+|           | buffer, stronger existing nets tapped); spare|                         |
+|           | cells chosen by estimated slew and wire;     |                         |
+|           | new wires on M4 to M7                        |                         |
++-----------+----------------------------------------------+-------------------------+
+
+Attempt 3 is the stage as committed. The 19 nets over the limit are the
+links between islands and the existing nets that the change extends to
+them (the 0x018 decode, stall bits 28 to 31). At TT only 3 pins are over,
+worst 219 ps. The miss stands in ``signoff/pending``; closing it needs more
+or stronger spare cells near the APB corner, which is a base-layer change.
+
+What was not run
+----------------
+
+The stage's own timing and slew are flow figures; the sign-off figures
+above come from the record run. DRC ran on the windows that the sign-off
+command draws. The models' hold at ``apb_paddr`` is 21.2 ps pessimistic at
+SS, over the views' model check bound of 20 ps, and that check fails (see
+the integration notes).
