@@ -177,6 +177,7 @@ $(ECO12_PATCH): $(ECO12_SYNTH_NETLIST) $(ECO11_DB) $(ECO12_MAP) scripts/eco_spar
 	python3 scripts/eco_spare_map.py --netlist $(ECO11_DIR)/dwb.v --def $(ECO11_DIR)/dwb.def \
 	    --chains $(ECO11_DIR)/scan_chains.txt --new $(ECO12_SYNTH_NETLIST) --map $(ECO12_MAP) --lef $(KIT_LEF) \
 	    --liberty $(KIT_LOGIC_LIBERTY) $(KIT_SEQ_LIBERTY) --spef $(ECO11_DIR)/dwb.spef --slew-limit $(ECO12_SLEW_LIMIT) --tcl $@ --used $(ECO12_SYNTH_DIR)/used_spares.txt \
+	    --renames $(ECO12_SYNTH_DIR)/renames.txt \
 	    --report $(ECO12_SYNTH_DIR)/spares.rpt
 
 $(BUILD)/keys/eco-1.2: $(ECO11_DB) $(ECO12_PATCH) FORCE
@@ -276,7 +277,8 @@ signoff-1.2: $(ECO12_DB)
 	python3 scripts/check_spares.py $(ECO12_DIR)/dwb.def --used $(ECO12_USED) || status=1; \
 	python3 scripts/check_lef.py $(ECO12_VIEWS_DIR)/dwb.lef --bands $(ECO12_VIEWS_DIR)/m7_bands.txt --def $(ECO12_DIR)/dwb.def || status=1; \
 	$(MAKE) --no-print-directory equiv NETLIST=$(ECO12_DIR)/dwb.v EQUIV_STAGES=$(ECO12_SYNTH_DIR)/stages \
-	    RTL_FILES="$(ECO12_RTL_FILES)" EQUIV_BUILD=build/equiv-1.2 || status=1; \
+	    RTL_FILES="$(ECO12_RTL_FILES)" EQUIV_BUILD=build/equiv-1.2 EQUIV_COPY="-renames $(ECO12_SYNTH_DIR)/renames.txt" \
+	    || status=1; \
 	unused=$$(grep -o 'spare_[0-9]*_[0-9]*_flop[0-9]*' $(ECO12_DIR)/dwb.def | sort -u | grep -vxF -f $(ECO12_USED)); \
 	$(MAKE) --no-print-directory scan-shift reset-x NETLIST=$(ECO12_DIR)/dwb.v CHAINS=$(ECO12_DIR)/scan_chains.txt \
 	    GATE_BUILD=build/gatesim-1.2 GATE_RTL_FILES="$(ECO12_GATE_RTL)" SCAN_OFF_CHAIN="$$unused" || status=1; \

@@ -204,6 +204,7 @@ def main():
     parser.add_argument("--probe", action="store_true", help="list the nets of each tap in both polarities, and stop")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--used", help="list of the spare cells that the patch uses")
+    parser.add_argument("--renames", help="list of the spare flops and the synthesized names of the registers they hold")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -655,6 +656,7 @@ def main():
 
     new = eco_cones.Netlist(args.new, args.top, directions)
     new_registers = register_instances(new)
+    new_register_names = dict(new_registers)
     for number, name, register, settings in flops:
         if register not in new_registers:
             raise MapError(f"line {number}: no register {register} in {args.new}")
@@ -786,6 +788,10 @@ def main():
     if args.used:
         with open(args.used, "w") as out:
             out.write("".join(f"{cell}\n" for cell in sorted(used)))
+    if args.renames:
+        with open(args.renames, "w") as out:
+            for row in flop_rows:
+                out.write(f"{row[2]} {new_register_names[row[1]]}\n")
 
 
 if __name__ == "__main__":
