@@ -53,8 +53,10 @@ endef
 .PHONY: equiv equiv-selftest
 
 # Only exit 0 is a pass. Exit 2 is no answer, which a real fault can end in.
+EQUIV_COPY ?=
+
 equiv:
-	$(call equiv_run,netlist,)
+	$(call equiv_run,netlist,$(EQUIV_COPY))
 	@work=$(EQUIV_BUILD)/netlist; \
 	echo "$(NETLIST)"; sed 's/^/  /' $$work/copy.log; \
 	grep -h -o "Verdict: .*" $$work/run.log; cat $$work/time.log; \

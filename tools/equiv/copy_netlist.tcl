@@ -1,5 +1,6 @@
 # Copy of a netlist for the equivalence check
 #   tclsh copy_netlist.tcl IN OUT [-top NAME] [-remove PORT].. [-drop CELLS] [-swap {FROM TO}]
+#       [-renames FILE]
 
 set input [lindex $argv 0]
 set output [lindex $argv 1]
@@ -7,12 +8,14 @@ set top dwb
 set removed {}
 set dropped {}
 set swap {}
+set renames {}
 foreach {option value} [lrange $argv 2 end] {
     switch -- $option {
         -top { set top $value }
         -remove { lappend removed $value }
         -drop { set dropped $value }
         -swap { set swap $value }
+        -renames { set renames $value }
         default { error "unknown option $option" }
     }
 }
@@ -65,6 +68,25 @@ if {$swap ne ""} {
     }
     puts "instance [string range $text {*}$name] changed from $from to $to"
     set text [string replace $text {*}$cell $to]
+}
+
+# Spare flops that stand for registers of the RTL take the names that
+# synthesis gave those registers, so that the checker pairs them by name.
+# Each line of the file holds an instance and its new name.
+if {$renames ne ""} {
+    set file [open $renames]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line from to
+        set old " $from ("
+        set first [string first $old $text]
+        if {$first < 0 || [string first $old $text [expr {$first + 1}]] >= 0} {
+            close $file
+            error "instance $from is not in $input exactly once"
+        }
+        set text [string replace $text $first [expr {$first + [string length $old] - 1}] " \\$to  ("]
+        puts "instance $from renamed $to"
+    }
+    close $file
 }
 
 set file [open $output w]
