@@ -26,6 +26,8 @@ route-6 2e00246    ECO       +14.8     0         +8.9   94 adj.  0         17,60
 rel-1.0 f0b45a9    sign-off  +20.8     0         +6.8   94 adj.  0         17,608    `release_1_0.rst`_
 eco-1.1 f6af3d4    ECO-1.1   +14.8     0         +4.3   n/a      0         17,733    `eco_1_1.rst`_
 rel-1.1 f6af3d4    sign-off  +20.8     0         +3.4   n/a      0         17,733    `release_1_1.rst`_
+eco-1.2 4d3c6f9    ECO-1.2   -97.6     -97.6     +7.9   n/a      0         17,733    `eco_1_2.rst`_
+rel-1.2 4d3c6f9    sign-off  +20.8     0         +6.8   n/a      0         17,733    `release_1_2.rst`_
 ======= ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -76,3 +78,14 @@ timing; its global route is incremental, so no overflow is reported), and
 rel-1.1 is ``make signoff-1.1 SIGNOFF_ARGS=--release`` from a clean checkout
 of that commit, judged by the whole sign-off run. Their area is sign-off's
 cell area, spare cells included.
+
+eco-1.2 is the metal-only ECO stage of release 1.2 on eco-1.1's database
+(flow timing). Its WNS is the layout's own path from ``presetn`` through
+the reset synchronizer's test bypass to ``irq``, which the layout's
+constraints leave open and sign-off's modes do not time; no cell is added,
+so its area is eco-1.1's. rel-1.2 is ``make signoff-1.2
+SIGNOFF_ARGS=--release`` from a clean checkout of that commit; it is not
+signed off, since its slew at SS breaks the limit (the listed miss).
+
+.. _eco_1_2.rst: eco_1_2.rst
+.. _release_1_2.rst: release_1_2.rst

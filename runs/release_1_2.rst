@@ -1,0 +1,121 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ``4d3c6f9``. It was cloned into a new folder with an
+empty build folder, and one command built and judged everything::
+
+  make signoff-1.2 SIGNOFF_ARGS=--release
+
+The command built release 1.0's flow from synthesis through its ECO stage,
+release 1.1's patched copy, its synthesis and ECO stage, then release 1.2's
+patched copy and its synthesis, the map of the change onto the spare cells
+and the ``eco-1.2`` stage, the views, the whole sign-off of
+``signoff/dwb_1_2.toml`` with the release bars, and the project's own checks
+on the ECO netlist. It started at 03:47:24 UTC and ended at 05:20:07 UTC, 93
+minutes in all, on a machine that also ran CI for part of the time. The
+DEFs of release 1.0's ECO stage, of ``eco-1.1`` and of ``eco-1.2`` were
+the same byte for byte as those of the working build, so releases 1.0 and
+1.1 are unchanged.
+
+Sign-off
+--------
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 76 s
+  PASS  placement    4 of 4 items passed, 80 s
+  PASS  structure    6 of 6 items passed, 100 s
+  PASS  design       14 of 14 items passed, 170 s
+  PASS  frozen       10 of 10 items passed, 276 s
+  PASS  grid         7 of 7 items passed, 338 s
+  PASS  lvs          7 of 7 items passed, 429 s
+  PASS  crossings    8 of 8 items passed, 587 s
+  FAIL  electrical   15 of 19 items passed, 597 s
+  PASS  parasitics   3 of 3 items passed, 598 s
+  PASS  macros       11 of 11 items passed, 600 s
+  PASS  slack        36 of 36 items passed, 607 s
+  PASS  corners      11 of 11 items passed, 608 s
+  PASS  equiv        6 of 6 items passed, 707 s
+  PASS  bench        16 of 16 items passed, 746 s
+  PASS  coverage     3 of 3 items passed, 1193 s
+  PASS  exceptions   3 of 3 items passed, 1801 s
+  PASS  constrained  19 of 19 items passed, 1801 s
+  PASS  clocks       16 of 16 items passed, 1802 s
+  PASS  sdc          21 of 21 items passed, 1803 s
+  PASS  rtl          7 of 7 items passed, 1952 s
+  PASS  power        4 of 4 items passed, 1993 s
+  PASS  routing      6 of 6 items passed, 2438 s
+  PASS  ir           2 of 2 items passed, 2744 s
+  PASS  drc          3 of 3 items passed, 2906 s
+  PASS  mutants      2 of 2 items passed, 3645 s
+  PASS  gatesim      24 of 24 items passed, 3712 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        10 of 10 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL dwb_1_2 (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2 is not signed off. The electrical check fails on the slew
+limit, the miss that ``signoff/pending`` lists: 74 pins over 200 ps at SS,
+worst 330 ps at ``spare_0_1_mux0/A2``, and 3 at TT, worst 219 ps, on the
+nets between spare islands (``runs/eco_1_2.rst``). Under the release bars
+an open item fails the run. Every other sign-off check passed. The frozen check kept
+ports, pins, pin order, outline, placement and base layers, and V7, M8, V8
+and M9, with no exception: 0 cells added, removed, moved or resized, 64
+nets rerouted. Setup is +20.8 ps and hold +6.84 ps over both modes and all
+corners, power 102.7 mW at TT, IR drop 2.77% on ``VDD``, 99.8% of lines
+and 99.5% of branches covered, 30 of 30 and 19 of 20 mutants caught, and
+the goals, hold at FF of +6.8 ps or more among them, passed. The record
+check compared its figures with the rows of ``runs/signoff.csv`` for
+``dwb_1_2`` and found each within its bound.
+
+Own checks
+----------
+
+::
+
+  views: LEF and SDC checks pass; model check at SS: 2472 figures compared, 2 failed
+         (hold at apb_paddr[2] rising and apb_paddr[3] falling, 21.15 ps pessimistic, bound 20 ps)
+  FAIL core_clk west input registers at SS: skew 20.2 ps from the mean (at most 20 ps)
+  layout check: 48 passed, 1 failed; floorplan check: 21 passed, 0 failed
+  PASS: spare islands complete, tied and within reach
+  worst distance: 36.25 um, _085951_ (INVx1_ASAP7_75t_R) at (43.82, 52.24) to spare_0_0_inv2, limit 40 um
+  LEF check: cannot run: [Errno 2] No such file or directory: 'build/dwb/views-1.2/dwb.lef'
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation ... no relation between the registers was found
+  scan_patterns: 28 flops off the chains as named (the unused spare flops)
+  scan shift, reset from X (netlist and RTL), unit-accumulator: pass
+  make signoff-1.2: some step FAILED
+
+Four own steps failed besides sign-off's slew miss:
+
+- The views' model check, at the models' 21.2 ps of hold pessimism at
+  ``apb_paddr`` (integration notes, section Release 1.2). Since the views
+  target failed, it left its LEF out of place, and the later LEF step
+  could not run; the views' own LEF check had passed.
+- The layout check: the west input registers' clock arrivals lie up to
+  20.2 ps from the mean at SS in the flow's timing, against 20 ps, where
+  release 1.1 had 18.2 ps. No cell moved and no clock net gained a pin, so
+  the 2.5 ps later arrival at the latest of them comes from the new wires'
+  coupling to the core clock's nets. Sign-off's own clock check, with its
+  port skew of 19.9 ps, passed.
+- The project's own equivalence proof ended without an answer: the spare
+  flops that hold the new bits carry spare names, and the checker found no
+  relation between the registers. Commits ``7a29bdd`` and ``b9b1fc8`` give
+  the netlist copy the registers' synthesized names from the map script,
+  and the check then passed on the same netlist (the release run's
+  ``eco-1.2`` netlist was the same byte for byte as the working build's):
+  ``Verdict: EQUIVALENT (exit 0)`` in 34 s. The whole release command was
+  not run again after that fix.
+
+Sign-off's own equivalence and rtl checks of the netlist against the
+patched RTL passed in the release run.
+
+What was not run
+----------------
+
+DRC ran on 77 of the 384 windows that the sign-off command draws. The
+gate-level scan and reset runs are zero-delay. Nothing was left out beyond
+the items that sign-off marks not applicable.

@@ -9,15 +9,83 @@ banks, which a drain job streams out. It is one flat block, `dwb`, in ASAP7 at
 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with four lanes, about 81,700 synthesized
 cells and 15 SRAM macros, and it is placed four times at the NPU top.
 
-![dwb after routing](doc/images/dwb_routed.png)
+![dwb after routing, release 1.2](doc/images/dwb_1_2.png)
 
-*Routed layout, run route-6 (layout of `2e00246`, `make readme-picture`): the
-eight line-buffer banks (blue) and the kernel bank (purple) stand in three
-columns at the west, the four accumulator banks (green) two by two east of
-the lanes, and the two result banks (red) by the east edge. The orange bands
-are the 19 bands of M7 tracks reserved for the NPU top; the block's own M7
-wires (dark grey) run only between them. The signal routing below M7 is pale
-grey, and the supply grid is not drawn.*
+*Routed layout of release 1.2 (`make readme-picture-1.2`, layout of
+`4d3c6f9`): the eight line-buffer banks (blue) and the kernel bank (purple)
+stand in three columns at the west, the four accumulator banks (green) two
+by two east of the lanes, and the two result banks (red) by the east edge.
+The orange bands are the 19 bands of M7 tracks reserved for the NPU top.
+The black frames are the 15 islands of spare cells; a red mark is a spare
+cell that release 1.2 wired, a dark one a spare still tied. The signal
+routing is pale grey, and the supply grid is not drawn.*
+
+## Release 1.2
+
+Release 1.2 adds bit 2 of `IRQ_STATUS` and `IRQ_ENABLE` (long stall: a
+report whose `STALLS` field is 4,096 cycles or more) and reads version 0x03
+in `ID`. It is a metal-only ECO on release 1.1's routed database: no cell
+is added, removed, moved or resized, and the change is wired onto 31 of
+release 1.1's spare cells in islands 0_0, 1_0, 0_1 and 1_1, with a spare
+buffer in front of the one scan link that was below +6.8 ps hold at FF.
+Releases 1.0 and 1.1 are unchanged and `make signoff` and `make
+signoff-1.1` still build and judge them. The RTL and testbench changes are
+patches in [eco/](eco), the change in spare-cell kinds is
+[eco/spares-1.2.map](eco/spares-1.2.map), and the stage `eco-1.2`
+([flow/eco_metal.tcl](flow/eco_metal.tcl) and the scripts beside it) rewires
+the database, routes only the changed nets with every other net held, and
+checks the result. Its configuration is
+[signoff/dwb_1_2.toml](signoff/dwb_1_2.toml): the same locked limits, a
+frozen table that keeps base layers and the supply grid's layers, and the
+targets set before the first run (Leven-DWB specification, section Release
+1.2 by metal-only ECO). The change was reviewed on its specification, its
+plan, the first gate map and the stage's first run (rows 29 to 42 of
+[doc/design_review.rst](doc/design_review.rst)),
+and the ECO is recorded in [runs/eco_1_2.rst](runs/eco_1_2.rst).
+
+Release 1.2 is commit `4d3c6f9`, and it is **not signed off**. Its slew at
+SS breaks the constraints' 200 ps limit on 74 pins, worst 330 ps, on nets
+between spare islands: the drive-1 spare cells near the APB corner are too
+few for this change, and three different mappings missed the limit. The
+miss stands in [signoff/pending](signoff/pending). From a clean checkout
+with an empty build folder, `make signoff-1.2 SIGNOFF_ARGS=--release` built
+releases 1.0 and 1.1 (their DEFs the same byte for byte as before), the
+release 1.2 stage and its views, and ran the whole sign-off and the own
+checks in 93 minutes ([runs/release_1_2.rst](runs/release_1_2.rst)): `SIGNOFF
+FAIL dwb_1_2: 29 passed; failed: electrical`, every other sign-off check
+passing, and `make signoff-1.2: some step FAILED`, for the model check, the
+layout check's port-register skew, the LEF step that the failed views left
+without a LEF, and the own equivalence proof, which ended without an answer
+and passes since `b9b1fc8` on the same netlist. CI (`make check`) on
+`4d3c6f9` passed all 13 steps in 34 minutes on a machine that also ran the
+release. Figures below come from the release run.
+
+| target | specification | measured (`4d3c6f9`) |
+|---|---|---|
+| ECO: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (frozen check 10 of 10, base layers kept) |
+| ECO: nets rerouted | at most 70 | 64, exactly the nets that gain or lose a pin |
+| ECO: layers | supply grid's layers unchanged | V7, M8, V8, M9 unchanged (frozen check); changed masks M1 (via pads) to M7 and V1 to V6 |
+| core clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +20.8 ps worst over modes and corners |
+| hold at FF | at least +6.8 ps | +6.84 ps (the repaired scan link: +45.9 ps in the flow's timing) |
+| slew | at most 200 ps | **missed**: 74 pins over at SS, worst 330 ps; 3 over at TT, worst 219 ps |
+| `IRQ_STATUS` and `IRQ_ENABLE` bit 2, `ID` 0x03 | Leven-DWB interface | bench 16 of 16 items with exact checks at the threshold's edge; coverage 99.8% lines, 99.5% branches; mutants 30 of 30 and 19 of 20 |
+| equivalence | final netlist against the patched RTL | sign-off equiv and rtl pass; the project's own proof ended without an answer in the release run, and passes in 34 s with the register names of `7a29bdd` on the same netlist |
+| skew at the port registers (flow timing) | within 20 ps of the mean at SS | **missed**: 20.2 ps at the west input registers (18.2 ps in release 1.1); sign-off's port skew 19.9 ps, clocks 16 of 16 |
+| scan | APB chain grows by the flops used | chain 15 has 260 flops; the 28 unused spare flops stay off the chains |
+| power, static IR drop | workload at 909 ps; at most 3% per rail | 102.7 mW at TT; 2.77% on VDD |
+| clock slew at the registers | at most 60 ps at TT | 59.0 ps |
+| DRC, LVS, crossings, gate level | clean | drc 3 of 3 (77 of 384 windows), lvs 7 of 7, crossings 8 of 8, gatesim 24 of 24 |
+| hand-off views | as release 1.1 | `make views-1.2`; LEF and SDC checks pass; the model check fails: hold at `apb_paddr[2]` and `[3]` 21.2 ps pessimistic at SS, over its 20 ps bound |
+
+Open for release 1.2: the slew miss above; the west input registers'
+clock skew of 20.2 ps in the layout's own timing, 0.2 ps over the plan's
+20 ps, from the new wires' coupling to the core clock's nets; the models' hold at `apb_paddr`
+is 21.2 ps pessimistic, over the model check's bound, and its cause is not
+found ([integration notes](doc/integration.rst)); no bench case sets bit 2
+across an APB reset, where a status transfer can be reported twice; the
+new logic's flow timing shows paths from `presetn` through the reset
+synchronizer's test bypass over 909 ps, which sign-off's modes rule out.
+CI runs release 1.2's testbench, not release 1.1's, to keep its time.
 
 ## Release 1.1
 
@@ -167,15 +235,16 @@ Known weaknesses, kept as listed misses:
 
 | command | does |
 |---|---|
-| `make check` | the test command, which CI runs: model and checker unit tests; sign-off of the lock, design rules, testbench, coverage and mutants; the flow through routing and ECO; the early sign-off on the placed DEF; sign-off's constraint, macro, supply, routing and slack checks on the routed block; the equivalence proof; the layout and clock-tree targets; the accumulator unit bench; the scan shift and reset-from-X runs; and the checks on broken inputs |
+| `make check` | the test command, which CI runs: model and checker unit tests; sign-off of the lock, design rules, testbench, coverage and mutants; the flow through routing and ECO; the ECO stages of releases 1.1 and 1.2 with the early sign-off of each; release 1.2's limits, design rules and testbench; the early sign-off on the placed DEF; sign-off's constraint, macro, supply, routing and slack checks on the routed block; the equivalence proof; the layout and clock-tree targets; the accumulator unit bench; the scan shift and reset-from-X runs; and the checks on broken inputs |
 | `make signoff` | rebuilds what is missing, the views among it, then the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--release` for a release, `--record` renews `runs/signoff.csv`) |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `final`, `eco` | the flow stages, each from the saved result of the one before, redone when their inputs' content changes |
 | `make signoff-1.1`, `eco-1.1`, `views-1.1` | release 1.1: the whole sign-off of `signoff/dwb_1_1.toml` with the own checks on the ECO netlist; the ECO stage from release 1.0's database; its views in `build/dwb/views-1.1/` |
+| `make signoff-1.2`, `eco-1.2-map`, `eco-1.2`, `views-1.2` | release 1.2: the views, the whole sign-off of `signoff/dwb_1_2.toml` and the own checks on the ECO netlist, every step run; the map of the change onto spare cells (`build/dwb/eco-1.2-synth/spares.rpt`); the metal-only ECO stage from release 1.1's database; its views in `build/dwb/views-1.2/` |
 | `make views` | the hand-off views in `build/dwb/views/`: LEF, Liberty at SS, TT and FF, plain SDC of both modes, netlist, SPEF, GDS, scan chains; with the LEF, SDC and model checks (`views-selftest` runs them on broken copies) |
 | `scripts/ir_phases.sh X:Y ...` | the power and IR-drop checks at other phases of the bump grid, one output folder each |
 | `make bench`, `bench-verilator` | every testbench run in the simulator or in Verilator (`make bench-lanes2` runs a smoke test at two lanes) |
 | `make unit-accumulator`, `scan-shift`, `reset-x`, `equiv` | the project's own checks, one by one; each has a `*-selftest` on broken inputs (`gate-selftest` for the gate-level pair) |
-| `make readme-picture` | the picture above, from the ECO stage |
+| `make readme-picture-1.2` | the picture above, from release 1.2's ECO stage (`make readme-picture` draws release 1.0's) |
 
 Build output goes to `build/`, which can be a link to a cache folder.
 
@@ -191,7 +260,7 @@ picture's colours), Verilator, the ASAP7 platform of OpenROAD-flow-scripts
 | folder | holds |
 |---|---|
 | `rtl/` | the RTL of release 1.0, frozen, one module per file |
-| `eco/` | release 1.1's RTL and testbench patches against `rtl/` and `tb/`, and the patched copy's design description |
+| `eco/` | the RTL and testbench patches of releases 1.1 and 1.2 against `rtl/` and `tb/`, the patched copies' design descriptions, and release 1.2's change in spare-cell kinds |
 | `tb/` | the self-checking testbench, our own SRAM simulation models, the gate-level benches (`tb/gate`) and the accumulator unit bench (`tb/unit`) |
 | `model/`, `tests/` | the reference model, its unit tests, the checkers' tests and the shared cases |
 | `constraints/` | one SDC per mode (`func`, `shift`), the flow's and the views' |
