@@ -58,7 +58,7 @@ layout check's port-register skew, the LEF step that the failed views left
 without a LEF, and the own equivalence proof, which ended without an answer
 and passes since `b9b1fc8` on the same netlist. CI (`make check`) on
 `4d3c6f9` passed all 13 steps in 34 minutes on a machine that also ran the
-release. Figures below come from the release run.
+release, and on `1233e72`, with the equivalence fix, in 36 minutes. Figures below come from the release run.
 
 | target | specification | measured (`4d3c6f9`) |
 |---|---|---|
