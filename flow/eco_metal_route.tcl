@@ -31,14 +31,36 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
+# Clock wires kept clear
+# A new wire on the track beside a clock wire adds its coupling to the
+# clock. The first routing of release 1.2 ran two new nets beside core clock
+# trunks on M6 for up to 18 um, which made a group of west input registers
+# 2.5 ps later and their skew 20.2 ps. Here each clock wire on M4 and above
+# is widened by a track on each side, in this session only. Blockages did
+# not serve: the router kept repairing their overlaps with existing wires
+# and left a real fault. The widened wires' overlaps with their neighbours
+# show in the router's final count (about 92,000), which the stage's own
+# check of the spliced layout does not see. M1 to M3 stay open for pin
+# access.
+proc keep_clear {special_wire layer box} {
+    set pitch [$layer getPitch]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        odb::dbSBox_create $special_wire $layer [$box xMin] [expr {[$box yMin] - $pitch}] [$box xMax] [expr {[$box yMax] + $pitch}] NONE
+    } else {
+        odb::dbSBox_create $special_wire $layer [expr {[$box xMin] - $pitch}] [$box yMin] [expr {[$box xMax] + $pitch}] [$box yMax] NONE
+    }
+}
+
 # Every other net fixed, shape by shape
 set shape_iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set fixed_nets 0
 set fixed_shapes 0
+set clock_keepouts 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
     set wire [$net getWire]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     $net setSpecial
     if {$wire eq "NULL"} continue
     set special_wire [odb::dbSWire_create $net ROUTED]
@@ -52,14 +74,19 @@ foreach net [$block getNets] {
             odb::dbSBox_create $special_wire $via [expr {[$box xMin] - [$via_box xMin]}] \
                 [expr {[$box yMin] - [$via_box yMin]}] NONE
         } else {
-            odb::dbSBox_create $special_wire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            set layer [$shape getTechLayer]
+            odb::dbSBox_create $special_wire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            if {$clock && [$layer getRoutingLevel] >= 4} {
+                keep_clear $special_wire $layer $box
+                incr clock_keepouts
+            }
         }
         incr fixed_shapes
     }
     odb::dbWire_destroy $wire
     incr fixed_nets
 }
-puts "ECO route: $fixed_nets nets fixed with $fixed_shapes shapes, [dict size $changed] nets to route"
+puts "ECO route: $fixed_nets nets fixed with $fixed_shapes shapes, $clock_keepouts clock wires kept clear, [dict size $changed] nets to route"
 
 # Route
 # Spare cells have drive 1 and the islands lie 20 to 50 um from the logic
