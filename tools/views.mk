@@ -9,6 +9,9 @@ VIEWS_SDC := constraints/dwb_views.sdc
 VIEWS_LEF = $(VIEWS_DIR)/dwb.lef
 VIEWS_KEY = $(BUILD)/keys/$(notdir $(VIEWS_DIR))
 VIEWS_INPUTS = $(VIEWS_DB) $(VIEWS_STAGE)/dwb.def $(VIEWS_STAGE)/dwb.spef $(VIEWS_STAGE)/dwb.v $(VIEWS_STAGE)/dwb.gds $(VIEWS_STAGE)/scan_chains.txt
+# Timer settings of the model sessions. Releases 1.0 and 1.1 keep their
+# models as released; release 1.2 names tools/views_timing.tcl.
+VIEWS_TIMING ?=
 VIEWS_CHECKS := scripts/check_sdc.tcl scripts/port_timing.tcl scripts/check_model.py
 VIEWS_CORNERS := ss tt ff
 
@@ -23,12 +26,12 @@ views: $(VIEWS_LEF)
 
 $(VIEWS_KEY): $(VIEWS_DB) FORCE
 	$(call write_key,$(VIEWS_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_SDC) flow/settings.tcl flow/views.tcl flow/views_sdc.tcl \
-	    flow/views_lef.py scripts/check_lef.py $(VIEWS_CHECKS) tools/views.mk,MODEL_TOLERANCE=$(MODEL_TOLERANCE) MODEL_PESSIMISM=$(MODEL_PESSIMISM))
+	    flow/views_lef.py scripts/check_lef.py $(VIEWS_CHECKS) $(VIEWS_TIMING) tools/views.mk,MODEL_TOLERANCE=$(MODEL_TOLERANCE) MODEL_PESSIMISM=$(MODEL_PESSIMISM))
 
 # One session for each corner, so that no model sees another corner's delays
 define views_session
 	STAGE_INPUT=$(VIEWS_DB) SPEF=$(VIEWS_STAGE)/dwb.spef SDC=$(VIEWS_SDC) FUNC_SDC=$(FUNC_SDC) VIEWS_CORNER=$(1) \
-	    STAGE_OUTPUT=$(@D) THREADS=$(THREADS) $(TIMED) -a laypnr -exit flow/views.tcl > $(@D)/views_$(1).log 2>&1 \
+	    VIEWS_TIMING=$(VIEWS_TIMING) STAGE_OUTPUT=$(@D) THREADS=$(THREADS) $(TIMED) -a laypnr -exit flow/views.tcl > $(@D)/views_$(1).log 2>&1 \
 	    || { tail -20 $(@D)/views_$(1).log; exit 1; }
 endef
 
