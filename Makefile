@@ -266,7 +266,7 @@ ECO12_USED := $(ECO12_SYNTH_DIR)/used_spares.txt
 
 .PHONY: views-1.2 signoff-1.2
 views-1.2: $(ECO12_DB)
-	$(MAKE) --no-print-directory views VIEWS_STAGE=$(ECO12_DIR) VIEWS_DIR=$(ECO12_VIEWS_DIR)
+	$(MAKE) --no-print-directory views VIEWS_STAGE=$(ECO12_DIR) VIEWS_DIR=$(ECO12_VIEWS_DIR) VIEWS_TIMING=tools/views_timing.tcl
 
 signoff-1.2: $(ECO12_DB)
 	@status=0; \

@@ -346,13 +346,25 @@ optimistic they may differ by at most 8 ps, the specification's hold
 uncertainty, so a model error that passes is smaller than the hold margin
 that the top keeps anyway. Where the model is pessimistic (more setup or
 hold, a later late output, an earlier early output) it may differ by up to
-20 ps, which costs the top margin but never hides a miss. Release 1.1's
-models ask 8 to 18 ps more hold at ``apb_paddr`` than its flat block. At the
-slews of the SDC's drivers (about 8 to 41 ps) the tables' interpolation
-departs from a finer fit by under 2 ps. The larger part comes from
-``pclk``, whose routed input net the model reduces to an 8 fF pin
-capacitance, which moves the APB arcs by up to 6 ps. The ``clk`` ports
-agree within 1 ps. A hold table scaled by 5% (10 ps) fails the check, and
+20 ps, which costs the top margin but never hides a miss. Release 1.2's
+models are written with each input of a gate timed on its own, as sign-off
+times the flat block. The model writer's timer otherwise takes two inputs
+of a gate that share a net as switching together, which makes an early
+edge through the gate faster. Release 1.2's first SS model asked 21.2 ps
+more hold at ``apb_paddr[2]`` and ``apb_paddr[3]`` than the flat block for
+that reason, 17.6 ps of it from one AO332x1 on their paths to
+``apb_pslverr``. Its models now ask at most 4.0 ps more hold and 3.9 ps
+less setup than the flat block at any corner. That remainder comes from
+``pclk``. A model starts the clock's latency at an ideal edge on the pin,
+so it counts the 2.9 ps of wire from the pin to the first clock buffer and
+that buffer's slower input edge (0.8 ps), which the flat block books into
+the arrival of the port's driver. The ``clk`` ports agree within 1.2 ps,
+and at the slews of the SDC's drivers (about 8 to 41 ps) the tables'
+interpolation departs from a finer fit by under 2 ps. The models of
+releases 1.0 and 1.1 were written with the writer's default and are kept as
+released. Release 1.1's ask 8 to 18 ps more hold at ``apb_paddr`` than its
+flat block, and the same AO332x1 lies on those paths, but its share there
+was not measured. A hold table scaled by 5% (10 ps) fails the check, and
 the model's early clock-to-output on the APB outputs is about 3 ps later
 than the flat block's, so hold at the top is that much optimistic there,
 against budgets of 4 ns. The worst differences of the current views are in
@@ -551,19 +563,18 @@ on nets between islands (Leven-DWB specification, section Release 1.2 by
 metal-only ECO). A later fix near the APB registers will find four cells
 in each of islands 0_0 and 1_0.
 
-The Liberty models ask more hold at ``apb_paddr`` than the flat block:
-up to 17.8 ps in release 1.1, and 21.2 ps at SS in release 1.2, at
-``apb_paddr[2]`` rising and ``apb_paddr[3]`` falling, over the model
-check's 20 ps bound. Those two edges both select addresses 0x004 and
-0x014. The flat block's paths from them were traced to every register by
-the port-timing script and, for this study, to the clock-gate enables,
-whose worst is ``u_job_clock_gate``, and none needs the model's figure.
-At the flat block's worst endpoint for that edge, ``apb_pslverr``, the data
-arrives falling and the flop's hold is +10.4 ps, while for rising data it
-is -11.2 ps: 21.6 ps apart, close to the models' excess. That points at the
-model writer pairing the port's edge with the other data edge's hold time
-on this inverting path, but it was not confirmed. The figure is pessimistic: a top that meets the
-models' hold meets the block's, at the cost of some hold buffers.
+Release 1.2's Liberty models are the first written with each gate input
+timed on its own (section Timing models). The first build of its views,
+written with the writer's default, asked 21.2 ps more hold than the flat
+block at SS at ``apb_paddr[2]`` rising and ``apb_paddr[3]`` falling, over
+the model check's 20 ps bound. Both edges reach ``apb_pslverr`` with a
+falling D through ``_125968_``, an AO332x1 whose A2 and A3 pins share one
+net. Timed as switching together, the two inputs made the early fall
+through the gate 17.1 ps faster, and the next gate's faster input edge
+added 0.6 ps. The rest, 3.7 ps, is the ``pclk`` pin's wire and first
+buffer. With the inputs timed one by one, the worst hold difference is
+3.7 ps at SS, 3.9 ps at TT and 4.0 ps at FF, and every one of the 2,472
+figures at each corner passes.
 
 What is signed off and what rests on estimates
 ==============================================

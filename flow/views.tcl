@@ -1,6 +1,7 @@
 # Hand-off views of the routed dwb at one corner
 #   in the environment: STAGE_INPUT (routed .odb), SPEF, SDC (views constraints),
-#   FUNC_SDC, VIEWS_CORNER (ss, tt or ff), STAGE_OUTPUT (folder)
+#   FUNC_SDC, VIEWS_CORNER (ss, tt or ff), STAGE_OUTPUT (folder), and
+#   VIEWS_TIMING (timer settings of the model, may be empty)
 
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
@@ -37,6 +38,12 @@ source $platform/setRC.tcl
 read_spef $::env(SPEF)
 
 # Timing model
+# From release 1.2 on, gates with two inputs on one net are timed input by
+# input, as sign-off times the flat block. The setting is the tool's own, so
+# it stands in the file that VIEWS_TIMING names.
+if {[info exists ::env(VIEWS_TIMING)] && $::env(VIEWS_TIMING) ne ""} {
+    source $::env(VIEWS_TIMING)
+}
 write_timing_model -library_name dwb_$corner $out_dir/dwb_$corner.lib
 
 # Port paths, to compare with the model
