@@ -423,8 +423,14 @@ passed, and an open row says what is left.
      - documentation
      - The sentence now concerns doorbells, and the second report is
        stated.
-     - none: no bench case sets bit 2 across an APB reset
-     - open: listed as a weakness of the bench
+     - bench run reset: a long-stall report is loaded half a ``pclk``
+       cycle before an APB reset while the core clock runs at 5 MHz, so
+       that the core still holds its request; after the reset
+       ``IRQ_STATUS`` reads 0, then 0x5 with ``STALLS`` 0x10040000 once
+       the report is taken again, and ``irq`` follows bit 2 and its
+       enable. A copy of the RTL that sets bit 2 only when ``JOBS_DONE``
+       is not 0 fails it and passes the rest of the bench
+     - passes in rel-1.2b
    * - 41
      - ``runs/signoff.csv`` gave release 1.1 a hold of 6.81 ps from a
        layout before the last repair.

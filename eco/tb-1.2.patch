@@ -1,4 +1,4 @@
-diff -u a/tb/dwb_tb_apb_pkg.sv b/tb/dwb_tb_apb_pkg.sv
+diff -ruN a/tb/dwb_tb_apb_pkg.sv b/tb/dwb_tb_apb_pkg.sv
 --- a/tb/dwb_tb_apb_pkg.sv
 +++ b/tb/dwb_tb_apb_pkg.sv
 @@ -11,6 +11,10 @@
@@ -29,7 +29,7 @@ diff -u a/tb/dwb_tb_apb_pkg.sv b/tb/dwb_tb_apb_pkg.sv
              read_data = bus.apb_prdata;
              error = bus.apb_pslverr;
              break;
-diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
+diff -ruN a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
 --- a/tb/dwb_tb_env_pkg.sv
 +++ b/tb/dwb_tb_env_pkg.sv
 @@ -61,6 +61,16 @@
@@ -220,7 +220,7 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
        read_expect(REG_JOB, 0, what);
        read_expect(REG_DOORBELL, 0, what);
        read_expect(REG_STATUS, 32'h5, what);
-@@ -1877,6 +1956,204 @@
+@@ -1877,6 +1956,279 @@
                   done_before, done_after, stalls_before, stalls_first, stalls_after);
      endtask
  
@@ -257,6 +257,81 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
 +      apb_reset(APB_RESET_NS);
 +      first_read_expect(REG_IRQ_ENABLE, 32'h0, "APB reset with bit 2 enabled");
 +      wait_idle();
++    endtask
++
++    // A long-stall report loaded just before an APB reset, while the core
++    // still holds its status request, is taken again after the reset. clk
++    // runs at 5 MHz from the job's last output beat, so no clk edge falls
++    // between the load and the end of the reset and the core cannot have
++    // seen the APB side's answer. Only bit 2 is enabled before the reset, so
++    // the rise of irq marks the load edge and shows bit 2 set.
++    task long_stall_second_report();
++      logic [31:0] stalls, cycles;
++      realtime load_ns, clk_rise_ns;
++      longint start;
++      int job, rises;
++      string what;
++      what = "long stall reported just before an APB reset";
++
++      // A kernel load first, so that the long stall is not the first report
++      // since the last APB reset
++      load_kernel(0);
++      wait_idle();
++      clear_irq_status(what);
++      apb_write(REG_IRQ_ENABLE, 32'h4);
++      rises = irq_watch.rises;
++      long_stall_job(0, LONG_STALL + 4, job);
++      stalls = stalls_value(0, LONG_STALL + 4);
++
++      // Core slowed after the last beat, reset half a pclk after the load
++      start = bus.core_cycle;
++      /* verilator unroll_disable */
++      while (sink.job_beats[job] < output_beats(job_descriptor[job]) && bus.core_cycle - start < HANG_CYCLES)
++        @(posedge bus.clk);
++      bus.slow_period_ns = 200.0;
++      start = bus.apb_cycle;
++      /* verilator unroll_disable */
++      while (bus.irq !== 1'b1 && bus.apb_cycle - start < 1000)
++        @(negedge bus.pclk);
++      if (bus.irq !== 1'b1) begin
++        bus.slow_period_ns = 0.0;
++        fail($sformatf("%s: irq did not rise for the report with IRQ_ENABLE 0x4", what));
++        wait_idle();
++        return;
++      end
++      load_ns = $realtime - 5.0;
++      apb_reset(APB_RESET_NS);
++      clk_rise_ns = bus.clk_rise_ns;
++      first_read_expect(REG_IRQ_STATUS, 32'h0, what);
++      if (clk_rise_ns > load_ns - 25.0)
++        fail($sformatf("bench error: %s, clk rose at %0.1f ns, after two pclk periods before the load at %0.1f ns",
++                       what, clk_rise_ns, load_ns));
++      bus.slow_period_ns = 0.0;
++      rises = irq_watch.rises;
++      read_expect(REG_IRQ_ENABLE, 32'h0, what);
++      expect_irq(0, what);
++
++      // The second report, with bit 2 not enabled
++      wait_idle();
++      read_expect(REG_JOBS_DONE, 32'h1, what);
++      read_expect(REG_STALLS, stalls, what);
++      read_expect(REG_IRQ_STATUS, 32'h5, what);
++      apb_read(REG_LAST_CYCLES, cycles);
++      if (cycles < LONG_STALL + 4)
++        fail($sformatf("%s: LAST_CYCLES reads %0d, below the output wait of %0d", what, cycles, LONG_STALL + 4));
++      if (irq_watch.rises != rises || bus.irq !== 1'b0)
++        fail($sformatf("%s: irq rose after the reset with IRQ_ENABLE 0", what));
++      $display("%s: taken again after it, STALLS 0x%08h, LAST_CYCLES %0d", what, stalls, cycles);
++
++      // Bit 2 alone on irq
++      apb_write(REG_IRQ_ENABLE, 32'h4);
++      expect_irq(1, $sformatf("%s, bit 2 enabled", what));
++      apb_write(REG_IRQ_STATUS, 32'h1);
++      read_expect(REG_IRQ_STATUS, 32'h4, what);
++      apb_write(REG_IRQ_ENABLE, 32'h3);
++      expect_irq(0, $sformatf("%s, bit 2 disabled", what));
++      apb_write(REG_IRQ_ENABLE, 32'h0);
++      clear_irq_status(what);
 +    endtask
 +
 +    // Jobs A and B done during an APB reset, behind the report of a job X
@@ -425,18 +500,19 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
      task sweep(input int mode, input int cycles, input int step);
        /* verilator unroll_disable */
        for (int k = 0; k <= cycles; k += step) begin
-@@ -2054,6 +2331,10 @@
+@@ -2054,6 +2406,11 @@
        sweep(1, ring_cycles + 6, 1);
        sweep(2, ring_cycles + 6, 2);
        small_jobs(5);
 +
 +      // Long stall around the resets
 +      long_stall_resets();
++      long_stall_second_report();
 +      merged_reports();
      endtask
  
      //--------------------------------------------------------------------------
-@@ -2196,6 +2477,7 @@
+@@ -2196,6 +2553,7 @@
        wait_idle();
  
        // Input wait saturated by a source idle for 65,540 cycles
@@ -444,7 +520,7 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
        knobs.pause_beat = 5;
        knobs.pause_cycles = 65540;
        load_kernel(2);
-@@ -2204,6 +2486,8 @@
+@@ -2204,6 +2562,8 @@
        wait_accepted(job, 9, 66000);
        wait_idle();
        read_expect(REG_STALLS, 32'h0000_FFFF, "kernel load with its source idle for 65,540 cycles");
@@ -453,7 +529,7 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
        knobs.stalls_exact = 0;
      endtask
  
-@@ -2310,9 +2594,9 @@
+@@ -2310,9 +2670,9 @@
        apb_write(REG_STALLS, 32'hFFFF_FFFF);
        read_expect(12'h028, 0, "unlisted address after a write");
        read_expect(REG_STALLS, 0, "STALLS after a write");
@@ -465,7 +541,7 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
        read_expect(REG_STATUS, 32'h5, "STATUS after reading DOORBELL");
  
        // JOB holds all 32 bits
-@@ -2359,7 +2643,7 @@
+@@ -2359,7 +2719,7 @@
        // Interrupts and W1C
        expect_irq(0, "irq with nothing enabled");
        apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -474,7 +550,7 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
        expect_irq(0, "irq with no status");
        apb_write(REG_IRQ_ENABLE, 32'h0);
        apb_write(REG_JOB, descriptor(6, 0));
-@@ -2388,6 +2672,7 @@
+@@ -2388,6 +2748,7 @@
        apb_write(REG_IRQ_STATUS, 32'h1);
        expect_irq(0, "irq after W1C of done");
        apb_write(REG_IRQ_ENABLE, 32'h0);
@@ -482,7 +558,7 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
  
        // LAST_CYCLES of a drain started on an idle engine
        apb_read(REG_JOBS_DONE, done_before);
-@@ -2473,6 +2758,217 @@
+@@ -2473,6 +2834,217 @@
      endtask
  
      //--------------------------------------------------------------------------
@@ -700,7 +776,7 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
      // Random job mixes
  
      function int random_size();
-@@ -2661,11 +3157,14 @@
+@@ -2661,11 +3233,14 @@
        load_kernel(0);
        wait_idle();
        read_expect(REG_STALLS, 32'h0000_0000, "kernel load without a gap");
@@ -715,7 +791,7 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
        knobs.input_first = 0;
        knobs.stalls_exact = 0;
      endtask
-@@ -2779,6 +3278,7 @@
+@@ -2779,6 +3354,7 @@
          watch_idle_ready();
          watch_apb();
          spans.run();
@@ -723,20 +799,54 @@ diff -u a/tb/dwb_tb_env_pkg.sv b/tb/dwb_tb_env_pkg.sv
          apb.run();
          source.run();
          sink.run();
-diff -u a/tb/dwb_tb_if.sv b/tb/dwb_tb_if.sv
+diff -ruN a/tb/dwb_tb_if.sv b/tb/dwb_tb_if.sv
 --- a/tb/dwb_tb_if.sv
 +++ b/tb/dwb_tb_if.sv
-@@ -47,6 +47,9 @@
+@@ -47,6 +47,14 @@
    longint core_cycle = 0;
    real period_ns = 0.909;
  
 +  // APB clock edges, counted the same way
 +  longint apb_cycle = 0;
 +
++  // A slow period above 0 takes over clk from its next cycle, so that the
++  // core can be held still across a few pclk edges
++  real slow_period_ns = 0.0;
++  realtime clk_rise_ns = 0.0;
++
    // The classes never write the pins themselves. A simulator may not wake
    // the design on a write made through a virtual interface, so the pins
    // are driven here, from the requests, each time the classes raise
-@@ -105,4 +108,7 @@
+@@ -83,13 +91,24 @@
+     high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+     clk = 0;
+     forever begin
+-      #(period_ns - high_ns);
+-      clk = 1;
+-      #(high_ns);
+-      clk = 0;
++      if (slow_period_ns > 0.0) begin
++        #(slow_period_ns / 2.0);
++        clk = 1;
++        #(slow_period_ns / 2.0);
++        clk = 0;
++      end
++      else begin
++        #(period_ns - high_ns);
++        clk = 1;
++        #(high_ns);
++        clk = 0;
++      end
+     end
+   end
+ 
++  always @(posedge clk)
++    clk_rise_ns = $realtime;
++
+   // The APB clock starts at an odd phase so its edges wander against clk
+   initial begin
+     pclk = 0;
+@@ -105,4 +124,7 @@
    always @(negedge clk)
      core_cycle <= core_cycle + 1;
  
@@ -744,7 +854,7 @@ diff -u a/tb/dwb_tb_if.sv b/tb/dwb_tb_if.sv
 +    apb_cycle <= apb_cycle + 1;
 +
  endinterface
-diff -u a/tb/dwb_tb_knobs_pkg.sv b/tb/dwb_tb_knobs_pkg.sv
+diff -ruN a/tb/dwb_tb_knobs_pkg.sv b/tb/dwb_tb_knobs_pkg.sv
 --- a/tb/dwb_tb_knobs_pkg.sv
 +++ b/tb/dwb_tb_knobs_pkg.sv
 @@ -19,6 +19,11 @@
@@ -759,7 +869,7 @@ diff -u a/tb/dwb_tb_knobs_pkg.sv b/tb/dwb_tb_knobs_pkg.sv
      // Input offered ahead of every doorbell
      bit input_first = 0;
  
-diff -u a/tb/dwb_tb_pkg.sv b/tb/dwb_tb_pkg.sv
+diff -ruN a/tb/dwb_tb_pkg.sv b/tb/dwb_tb_pkg.sv
 --- a/tb/dwb_tb_pkg.sv
 +++ b/tb/dwb_tb_pkg.sv
 @@ -25,6 +25,13 @@
@@ -790,7 +900,7 @@ diff -u a/tb/dwb_tb_pkg.sv b/tb/dwb_tb_pkg.sv
    // Raised after the classes change a requested pin value
    event pins_changed;
  
-diff -u a/tb/dwb_tb_sink_pkg.sv b/tb/dwb_tb_sink_pkg.sv
+diff -ruN a/tb/dwb_tb_sink_pkg.sv b/tb/dwb_tb_sink_pkg.sv
 --- a/tb/dwb_tb_sink_pkg.sv
 +++ b/tb/dwb_tb_sink_pkg.sv
 @@ -27,6 +27,9 @@
@@ -861,7 +971,7 @@ diff -u a/tb/dwb_tb_sink_pkg.sv b/tb/dwb_tb_sink_pkg.sv
        if ((entry.check_data && bus.m_axis_tdata !== entry.data) || bus.m_axis_tuser !== entry.user
            || bus.m_axis_tlast !== entry.last) begin
          $display("mismatch: job %0d beat %0d in cycle %0d", entry.job, entry.index, bus.core_cycle);
-diff -u a/tb/dwb_tb_source_pkg.sv b/tb/dwb_tb_source_pkg.sv
+diff -ruN a/tb/dwb_tb_source_pkg.sv b/tb/dwb_tb_source_pkg.sv
 --- a/tb/dwb_tb_source_pkg.sv
 +++ b/tb/dwb_tb_source_pkg.sv
 @@ -11,6 +11,7 @@
