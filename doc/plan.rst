@@ -1308,7 +1308,12 @@ a scratch copy of the layout in which every other net is a fixed net of
 shapes, and their wiring is then spliced into the patched DEF. Global
 routing there holds back nine tenths of M2 and M3, so that the new wires
 run on M4 to M7 and the lower layers serve the pins, and keeps out of the
-reserved M7 bands. The last session reads the spliced DEF, checks it for
+reserved M7 bands. In that copy every clock wire on M4 and above is
+widened by a track on each side, so that no new wire runs beside it. Without
+that, the first routing ran two new nets beside core clock trunks on M6,
+whose coupling made a group of west input registers 2.5 ps later and their
+skew 20.2 ps from the mean, over the layout check's 20 ps. The last session
+reads the spliced DEF, checks it for
 opens and routing rule faults, stops on any, and sets ``dont_touch`` on the
 spare cells again, which the DEF does not carry. The stage is ``eco-1.2``
 and has its own folder, ``build/dwb/eco-1.2``.
@@ -1350,8 +1355,8 @@ Release 1.2 result
 ------------------
 
 Every target above is met, but the change does not meet the timing
-constraints' 200 ps slew limit at SS on the nets between islands, worst
-330 ps (``runs/eco_1_2.rst``). Three mappings
+constraints' 200 ps slew limit at SS on the nets between islands, 62 pins
+over and worst 317 ps (``runs/eco_1_2.rst``). Three mappings
 were tried: the nearest island for each gate, the same with the new wires
 held to upper layers and wider spacing, and the final map with its logic
 rebuilt for the islands and its cells chosen by estimated slew. The spare

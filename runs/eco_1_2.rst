@@ -58,25 +58,25 @@ Timing
 +------------------------------+----------------------+----------------------+
 | sign-off figure              | release 1.1          | release 1.2          |
 +==============================+======================+======================+
-| setup, worst over modes and  | +20.8 ps             | +20.8 ps             |
+| setup, worst over modes and  | +20.8 ps             | +20.5 ps             |
 | corners                      |                      |                      |
 +------------------------------+----------------------+----------------------+
-| hold, worst (at FF)          | +3.4 ps              | +6.84 ps             |
+| hold, worst (at FF)          | +3.4 ps              | +6.82 ps             |
 +------------------------------+----------------------+----------------------+
-| slew at SS, 200 ps limit     | met                  | 74 pins over, worst  |
-|                              |                      | 330 ps               |
+| slew at SS, 200 ps limit     | met                  | 62 pins over, worst  |
+|                              |                      | 317 ps               |
 +------------------------------+----------------------+----------------------+
 
 The scan link into ``u_cmd_cdc.u_core.status_cycles[13]``, at +3.4 ps in
 release 1.1, now passes through ``spare_0_0_buf1``, 21 um from it, and the
-stage times its hold at FF at +45.9 ps. The new logic sits in the APB
+stage times its hold at FF at +42.3 ps. The new logic sits in the APB
 domain at 10 ns, so its setup has hundreds of picoseconds to spare; the
 stage's worst paths into the patch's registers at FF::
 
-  spare_1_0_flop1/D (SDFHx1_ASAP7_75t_R)  893.8  333.3  560.6 (MET)
-  spare_0_0_flop1/D (SDFHx1_ASAP7_75t_R)  896.5  267.8  628.7 (MET)
-  spare_0_0_flop1/D hold                   152.4  204.3   52.0 (MET)
-  u_cmd_cdc.u_core.status_cycles[13]$_DFF_P_/SI hold  230.3  276.2  45.9 (MET)
+  spare_1_0_flop1/D (SDFHx1_ASAP7_75t_R)  894.0  343.6  550.4 (MET)
+  spare_0_0_flop1/D (SDFHx1_ASAP7_75t_R)  895.6  272.5  623.2 (MET)
+  spare_0_0_flop1/D hold                   148.6  207.9   59.3 (MET)
+  u_cmd_cdc.u_core.status_cycles[13]$_DFF_P_/SI hold  229.3  271.5  42.3 (MET)
 
 The layout's own timing shows ``irq`` at -97.6 ps on a path from
 ``presetn`` through the reset synchronizer's test bypass, against the
@@ -86,10 +86,10 @@ reset at 10 ns in shift mode, and its slack check passes in both.
 
 The new flops take their clock from the nearest ungated leaf of ``pclk``.
 At FF, ``irq_enable[2]`` (``spare_0_0_flop1``, ``clknet_leaf_5_pclk``, 11
-loads after the change) sees the clock at 131.6 ps and ``irq_status[2]``
-(``spare_1_0_flop1``, ``clknet_leaf_6_pclk``, 10 loads) at 140.3 ps. The
+loads after the change) sees the clock at 130.0 ps and ``irq_status[2]``
+(``spare_1_0_flop1``, ``clknet_leaf_6_pclk``, 10 loads) at 141.9 ps. The
 registers of the same bits 1, ``irq_status[1]`` and ``irq_enable[1]``, see
-it at 129.7 and 129.8 ps. Sign-off's clock check passes with a worst
+it at 129.2 and 129.3 ps. Sign-off's clock check passes with a worst
 clock-pin slew of 59.0 ps at TT against its 60 ps.
 
 The slew limit
@@ -121,11 +121,54 @@ islands.
 |           | new wires on M4 to M7                        |                         |
 +-----------+----------------------------------------------+-------------------------+
 
-Attempt 3 is the stage as committed. The 19 nets over the limit are the
-links between islands and the existing nets that the change extends to
-them (the 0x018 decode, stall bits 28 to 31). At TT only 3 pins are over,
-worst 219 ps. The miss stands in ``signoff/pending``; closing it needs more
-or stronger spare cells near the APB corner, which is a base-layer change.
+Attempt 3 is the map as committed. Its first routing gave 74 pins over in
+sign-off, worst 330 ps, and with the clock wires kept clear (below) it
+gives 62 pins, worst 317 ps at ``spare_0_1_mux0/A2``. The nets over the
+limit are the links between islands and the existing nets that the change
+extends to them (the 0x018 decode, stall bits 28 to 31). At TT 3 pins are
+over, worst 211 ps. The miss stands in ``signoff/pending``; closing it
+needs more or stronger spare cells near the APB corner, which is a
+base-layer change.
+
+Clock wires kept clear
+----------------------
+
+The first routing of this map ran two of the extended nets beside core
+clock trunks on M6: ``_030994_`` (the kept ``pwdata[2]``) for about 18 um
+beside ``clknet_2_1__f_clk``, and ``eco11__030846_`` (the ``ID`` decode)
+beside ``clknet_leaf_3_clk``. The extraction gave those clock nets 1.0 and
+1.2 fF more, 1.5 and 0.9 fF of it coupling to those two nets, and the
+registers below them saw the clock 2.5 ps later at SS. Among them is a
+group of west input registers, so the layout check's skew at those
+registers rose from 18.2 to 20.2 ps from the mean, over its 20 ps, while
+sign-off's port skew read 19.9 ps. The routing session now widens each
+fixed clock wire on M4 to M7 by a track on each side, so that a new wire
+keeps at least one free track from it. Blockages were tried first and did
+not serve: the router kept working on their overlaps with existing wires
+and left five rule faults on M2 beside one pin of the ``ID`` decode. Wires
+widened from M3 up left the same faults, so M1 to M3 stay open.
+
++--------------------------------------------+-----------------+-----------------+
+| figure                                     | first routing   | clock wires     |
+|                                            | (``4d3c6f9``)   | kept clear      |
++============================================+=================+=================+
+| west input registers at SS, farthest from  | 20.2 ps         | 18.4 ps         |
+| the mean (flow timing, at most 20 ps)      |                 |                 |
++--------------------------------------------+-----------------+-----------------+
+| layout check                               | 48 of 49        | 49 of 49        |
++--------------------------------------------+-----------------+-----------------+
+| slew at SS over 200 ps (sign-off)          | 74 pins, worst  | 62 pins, worst  |
+|                                            | 330 ps          | 317 ps          |
++--------------------------------------------+-----------------+-----------------+
+| setup, hold at FF (sign-off)               | +20.8, +6.84 ps | +20.5, +6.82 ps |
++--------------------------------------------+-----------------+-----------------+
+| nets rerouted, GDS layers changed          | 64; M1 to M7,   | the same        |
+|                                            | V1 to V6        |                 |
++--------------------------------------------+-----------------+-----------------+
+
+The router's count at the end of the session, about 92,000, lists the
+widened wires against their neighbours; the stage's own check of the
+spliced layout, which has no widened wire, finds no wiring or rule fault.
 
 What was not run
 ----------------
