@@ -574,7 +574,8 @@ through the gate 17.1 ps faster, and the next gate's faster input edge
 added 0.6 ps. The rest, 3.7 ps, is the ``pclk`` pin's wire and first
 buffer. With the inputs timed one by one, the worst hold difference is
 3.7 ps at SS, 3.9 ps at TT and 4.0 ps at FF, and every one of the 2,472
-figures at each corner passes.
+figures at each corner passes (views of the release run of ``25dd615``,
+``runs/release_1_2.rst``).
 
 What is signed off and what rests on estimates
 ==============================================

@@ -9,9 +9,12 @@ equivalence reference) and ``eco/spares-1.2.map``, the change written by
 hand in the spare cells' kinds. The targets in Leven-DWB specification,
 section Release 1.2 by metal-only ECO, were committed in ``6fb001b``,
 before the first run of the stage. The figures below come from the stage's
-reports (flow timing) and from the whole sign-off run with ``--record`` on
-the same build, which ``4d3c6f9`` recorded (``SIGNOFF OPEN dwb_1_2: 28
-passed; open: electrical``).
+reports (flow timing) and from the sign-off runs of the stage as built from
+``25dd615``: the release run (``runs/release_1_2.rst``) and the whole
+sign-off with ``--record`` on the working build, whose DEF is the same byte
+for byte. The first routing, recorded in ``4d3c6f9`` and compared in section
+Clock wires kept clear, gave ``SIGNOFF OPEN dwb_1_2: 28 passed; open:
+electrical`` in its record run.
 
 What the stage changed
 ----------------------
@@ -174,7 +177,6 @@ What was not run
 ----------------
 
 The stage's own timing and slew are flow figures; the sign-off figures
-above come from the record run. DRC ran on the windows that the sign-off
-command draws. The models' hold at ``apb_paddr`` is 21.2 ps pessimistic at
-SS, over the views' model check bound of 20 ps, and that check fails (see
-the integration notes).
+above come from the release run. DRC ran on the windows that the sign-off
+command draws. The views built from this stage pass their model check at
+every corner (integration notes, section Timing models).

@@ -12,7 +12,7 @@ cells and 15 SRAM macros, and it is placed four times at the NPU top.
 ![dwb after routing, release 1.2](doc/images/dwb_1_2.png)
 
 *Routed layout of release 1.2 (`make readme-picture-1.2`, layout of
-`4d3c6f9`): the eight line-buffer banks (blue) and the kernel bank (purple)
+`25dd615`): the eight line-buffer banks (blue) and the kernel bank (purple)
 stand in three columns at the west, the four accumulator banks (green) two
 by two east of the lanes, and the two result banks (red) by the east edge.
 The orange bands are the 19 bands of M7 tracks reserved for the NPU top.
@@ -43,49 +43,53 @@ plan, the first gate map and the stage's first run (rows 29 to 42 of
 [doc/design_review.rst](doc/design_review.rst)),
 and the ECO is recorded in [runs/eco_1_2.rst](runs/eco_1_2.rst).
 
-Release 1.2 is commit `4d3c6f9`, and it is **not signed off**. Its slew at
-SS breaks the constraints' 200 ps limit on 74 pins, worst 330 ps, on nets
+Release 1.2 is commit `25dd615`, and it is **not signed off**. Its slew at
+SS breaks the constraints' 200 ps limit on 62 pins, worst 317 ps, on nets
 between spare islands: the drive-1 spare cells near the APB corner are too
-few for this change, and three different mappings missed the limit. The
-miss stands in [signoff/pending](signoff/pending). From a clean checkout
-with an empty build folder, `make signoff-1.2 SIGNOFF_ARGS=--release` built
-releases 1.0 and 1.1 (their DEFs the same byte for byte as before), the
+few for this change, and three different mappings missed the limit. The miss
+stands in [signoff/pending](signoff/pending). From a clean checkout with an
+empty build folder, `make signoff-1.2 SIGNOFF_ARGS=--release` built releases
+1.0 and 1.1 (their DEFs the same byte for byte as the working build's), the
 release 1.2 stage and its views, and ran the whole sign-off and the own
-checks in 93 minutes ([runs/release_1_2.rst](runs/release_1_2.rst)): `SIGNOFF
-FAIL dwb_1_2: 29 passed; failed: electrical`, every other sign-off check
-passing, and `make signoff-1.2: some step FAILED`, for the model check, the
-layout check's port-register skew, the LEF step that the failed views left
-without a LEF, and the own equivalence proof, which ended without an answer
-and passes since `b9b1fc8` on the same netlist. CI (`make check`) on
-`4d3c6f9` passed all 13 steps in 34 minutes on a machine that also ran the
-release, and on `1233e72`, with the equivalence fix, in 36 minutes. Figures below come from the release run.
+checks in 71 minutes ([runs/release_1_2.rst](runs/release_1_2.rst)):
+`SIGNOFF FAIL dwb_1_2: 29 passed; failed: electrical`, every other sign-off
+check passing, and every own check passing (views with their LEF, SDC and
+model checks, layout, floorplan, spare and LEF checks, the equivalence
+proof, scan shift, reset from X and the unit bench), so that `make
+signoff-1.2: some step FAILED` stands for sign-off's slew miss alone. CI
+(`make check`) on `25dd615` passed all 13 steps in 29 minutes on a machine
+that also ran the release. Figures below come from the release run.
 
-| target | specification | measured (`4d3c6f9`) |
+Since the first release run of `4d3c6f9`, the ECO routing keeps a free
+track beside each clock wire on M4 and above, which brings the west input
+registers' skew back within 20 ps; the views are written with each gate
+input timed on its own, which brings the models within 4 ps of the flat
+block's hold; the own equivalence proof pairs the spare flops with the
+RTL's registers; and the testbench checks bit 2 across an APB reset.
+
+| target | specification | measured (`25dd615`) |
 |---|---|---|
 | ECO: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (frozen check 10 of 10, base layers kept) |
 | ECO: nets rerouted | at most 70 | 64, exactly the nets that gain or lose a pin |
 | ECO: layers | supply grid's layers unchanged | V7, M8, V8, M9 unchanged (frozen check); changed masks M1 (via pads) to M7 and V1 to V6 |
-| core clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +20.8 ps worst over modes and corners |
-| hold at FF | at least +6.8 ps | +6.84 ps (the repaired scan link: +45.9 ps in the flow's timing) |
-| slew | at most 200 ps | **missed**: 74 pins over at SS, worst 330 ps; 3 over at TT, worst 219 ps |
-| `IRQ_STATUS` and `IRQ_ENABLE` bit 2, `ID` 0x03 | Leven-DWB interface | bench 16 of 16 items with exact checks at the threshold's edge; coverage 99.8% lines, 99.5% branches; mutants 30 of 30 and 19 of 20 |
-| equivalence | final netlist against the patched RTL | sign-off equiv and rtl pass; the project's own proof ended without an answer in the release run, and passes in 34 s with the register names of `7a29bdd` on the same netlist |
-| skew at the port registers (flow timing) | within 20 ps of the mean at SS | **missed**: 20.2 ps at the west input registers (18.2 ps in release 1.1); sign-off's port skew 19.9 ps, clocks 16 of 16 |
+| core clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +20.5 ps worst over modes and corners |
+| hold at FF | at least +6.8 ps | +6.82 ps (the repaired scan link: +42.3 ps in the flow's timing) |
+| slew | at most 200 ps | **missed**: 62 pins over at SS, worst 317 ps; 3 over at TT, worst 211 ps |
+| `IRQ_STATUS` and `IRQ_ENABLE` bit 2, `ID` 0x03 | Leven-DWB interface | bench 16 of 16 items with exact checks at the threshold's edge and across an APB reset; coverage 99.8% lines, 99.5% branches; mutants 29 of 29 caught (one equivalent, one hung) and 19 of 20 control, the survivor being the accumulator's A1 clock gate held open (see below) |
+| equivalence | final netlist against the patched RTL | sign-off equiv and rtl pass; the own proof `Verdict: EQUIVALENT (exit 0)` |
+| skew at the port registers (flow timing) | within 20 ps of the mean at SS | 18.4 ps at the west input registers (layout check 49 of 49); sign-off clocks 16 of 16 |
 | scan | APB chain grows by the flops used | chain 15 has 260 flops; the 28 unused spare flops stay off the chains |
 | power, static IR drop | workload at 909 ps; at most 3% per rail | 102.7 mW at TT; 2.77% on VDD |
 | clock slew at the registers | at most 60 ps at TT | 59.0 ps |
 | DRC, LVS, crossings, gate level | clean | drc 3 of 3 (77 of 384 windows), lvs 7 of 7, crossings 8 of 8, gatesim 24 of 24 |
-| hand-off views | as release 1.1 | `make views-1.2`; LEF and SDC checks pass; the model check fails: hold at `apb_paddr[2]` and `[3]` 21.2 ps pessimistic at SS, over its 20 ps bound |
+| hand-off views | as release 1.1 | `make views-1.2`; LEF, SDC and model checks pass; models within 4.0 ps of the flat block where pessimistic and 3.5 ps where optimistic |
 
-Open for release 1.2: the slew miss above; the west input registers'
-clock skew of 20.2 ps in the layout's own timing, 0.2 ps over the plan's
-20 ps, from the new wires' coupling to the core clock's nets; the models' hold at `apb_paddr`
-is 21.2 ps pessimistic, over the model check's bound, and its cause is not
-found ([integration notes](doc/integration.rst)); no bench case sets bit 2
-across an APB reset, where a status transfer can be reported twice; the
-new logic's flow timing shows paths from `presetn` through the reset
-synchronizer's test bypass over 909 ps, which sign-off's modes rule out.
-CI runs release 1.2's testbench, not release 1.1's, to keep its time.
+Open for release 1.2: the slew miss above; the new logic's flow timing
+shows paths from `presetn` through the reset synchronizer's test bypass
+over 909 ps, which sign-off's modes rule out; the bench reaches the second
+report across an APB reset only with the core clock slowed to 5 MHz, since
+at 1.1 GHz the core drops its request within three cycles. CI runs release
+1.2's testbench, not release 1.1's, to keep its time.
 
 ## Release 1.1
 
@@ -204,8 +208,9 @@ Open:
 
 Known weaknesses, kept as listed misses:
 
-- One control mutant of sign-off's draw survives (survivor 92, the clock gate
-  of the accumulator's A1 registers held open). It clocks registers whose new
+- One control mutant of sign-off's draw survives (survivor 92 of release
+  1.0's draw and 93 of release 1.2's, the clock gate of the accumulator's A1
+  registers held open). It clocks registers whose new
   values nothing reads, so no port shows it; the accumulator unit bench
   catches it by counting that stage's clock edges, which the block's
   testbench cannot see.
@@ -215,6 +220,11 @@ Known weaknesses, kept as listed misses:
   RTL checks.
 - The RTL assertions hold only after the first reset; the testbench asserts
   both resets from time zero.
+- With Verilator's random start state, the bench's reset run stops on RTL
+  assertions within the first nanosecond for 8 of 12 seeds tried; seed 1,
+  which sign-off uses, passes, and so do 5, 10 and 11. The assertions are
+  guarded by the synchronized reset, which most likely starts at a random
+  1 before the first clock edge; the cause was not studied further.
 - Hold at FF has only +6.8 ps in hand.
 - The gate-level scan and reset runs are zero-delay, and the reset run covers
   the idle block only.
