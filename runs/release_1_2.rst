@@ -79,7 +79,10 @@ of 20 control mutants; the survivor, 93, holds the accumulator's A1 clock
 gate open, the listed weakness. The goals, hold at FF of +6.8 ps or more
 among them, passed, and the record check found each figure within 2% of
 the rows of ``runs/signoff.csv`` for ``dwb_1_2``, which then came from
-``4d3c6f9``'s build.
+``4d3c6f9``'s build. Those rows were then renewed by a whole sign-off run
+with ``--record`` on the working build of ``2997fc2``, whose DEF is the
+release run's byte for byte (``SIGNOFF OPEN dwb_1_2: 28 passed; open:
+electrical``, with the same setup, hold, power and slew figures).
 
 Own checks
 ----------

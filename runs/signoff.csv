@@ -39,11 +39,11 @@ dwb_1_2,core_area_um2,34989.7
 dwb_1_2,die_area_um2,35819
 dwb_1_2,excepted_endpoints,2844
 dwb_1_2,exceptions,16
-dwb_1_2,hold_slack_ns,0.006837
+dwb_1_2,hold_slack_ns,0.006818
 dwb_1_2,max_delays_ns,10.909
 dwb_1_2,period_ns,0.909
-dwb_1_2,power_mw,102.717
-dwb_1_2,setup_slack_ns,0.02081
+dwb_1_2,power_mw,102.714
+dwb_1_2,setup_slack_ns,0.020514
 dwb_1_2,synth_cells,82294
 dwb_1_2,timed_endpoints,109434
-dwb_1_2,wire_length_um,733064
+dwb_1_2,wire_length_um,733103
