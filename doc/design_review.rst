@@ -10,11 +10,12 @@ review of the signed-off block. Rows 18 to 28 come from a review of release
 specification and ECO plan before the patch was written. Rows 29 to 42 come
 from a review of release 1.2's change (the long-stall bit and its
 metal-only ECO), made on its specification, the ECO plan with its first
-gate map, and the first run of the ECO stage. The design described in
+gate map, and the first run of the ECO stage. Rows 43 and 44 are own checks
+that failed in release 1.2's first release run. The design described in
 Leven-DWB specification carries every fix. The status column gives the
 state after the whole sign-off run on route-6 for rows 1 to 17, after
 release 1.1's release run for rows 18 to 28, and after release 1.2's
-release run for rows 29 to 42 (see the run table): a run named there
+release run for rows 29 to 44 (see the run table): a run named there
 passed, and an open row says what is left.
 
 .. list-table::
@@ -445,3 +446,24 @@ passed, and an open row says what is left.
      - Each flop is reported on its own clock.
      - ECO stage report ``patch_clock.rpt``
      - done
+   * - 43
+     - Two nets that the ECO extends ran beside core clock trunks on M6
+       and added 1.0 to 1.5 fF to them, so a group of west input
+       registers saw the clock 2.5 ps later and lay 20.2 ps from the
+       mean, over the layout check's 20 ps.
+     - layout
+     - The ECO routing widens each fixed clock wire on M4 and above by a
+       track on each side, so no new wire runs beside one.
+     - layout check of the ECO stage (18.4 ps)
+     - passes in rel-1.2b
+   * - 44
+     - The SS model asked 21.2 ps more hold at ``apb_paddr[2]`` and
+       ``[3]`` than the flat block, over the model check's 20 ps, since
+       the model writer's timer took two inputs of an AO332x1 on one net
+       as switching together.
+     - views
+     - Release 1.2's views are written with each gate input timed on its
+       own.
+     - views model check at SS, TT and FF (worst 4.0 ps), views
+       self-test
+     - passes in rel-1.2b

@@ -40,8 +40,9 @@ frozen table that keeps base layers and the supply grid's layers, and the
 targets set before the first run (Leven-DWB specification, section Release
 1.2 by metal-only ECO). The change was reviewed on its specification, its
 plan, the first gate map and the stage's first run (rows 29 to 42 of
-[doc/design_review.rst](doc/design_review.rst)),
-and the ECO is recorded in [runs/eco_1_2.rst](runs/eco_1_2.rst).
+[doc/design_review.rst](doc/design_review.rst), with rows 43 and 44 for
+the own checks that failed in its first release run), and the ECO is
+recorded in [runs/eco_1_2.rst](runs/eco_1_2.rst).
 
 Release 1.2 is commit `25dd615`, and it is **not signed off**. Its slew at
 SS breaks the constraints' 200 ps limit on 62 pins, worst 317 ps, on nets
