@@ -129,7 +129,26 @@ sign-off, worst 330 ps, and with the clock wires kept clear (below) it
 gives 62 pins, worst 317 ps at ``spare_0_1_mux0/A2``. The nets over the
 limit are the links between islands and the existing nets that the change
 extends to them (the 0x018 decode, stall bits 28 to 31). At TT 3 pins are
-over, worst 211 ps. The miss stands in ``signoff/pending``; closing it
+over, worst 211 ps.
+
+A count of gates bounds what any further mapping can do. A probe of
+release 1.1's netlist (``scripts/eco_spare_map.py --probe`` with
+``eco/probe-1.2.map`` in place of the map, which lists the candidate
+signals as taps) finds existing nets for the inverted write
+access, the 0x018 decode in both polarities, the inverted 0x014 and 0x000
+decodes, the reset in both polarities and ``apb_pwdata[2]`` gated by the
+reset, but none for the write strobe of ``IRQ_STATUS``, the positive 0x014
+or 0x000 decode, or the report's load gated by the reset. With every one of
+those nets taken, the change still needs 20 gates of two or more inputs:
+9 NOR2, 8 NAND2 and 3 AO22 (7 of them for the long-stall OR of the eight
+``STALLS`` bits, whose flops only give QN). Islands 0_0 and 1_0 together
+hold 8 NOR2, 8 NAND2 and 2 AO22, so at least two gates must sit in a third
+island, 50 um or more from both, even before counting that 1_0 itself lies
+about 50 um from the APB registers. Each such gate takes two or more
+signals from the other islands or the APB corner and returns one, over
+distances that a drive-1 cell does not
+carry within 200 ps, and the four spare buffers of the two islands cannot
+carry them all. The miss therefore stands in ``signoff/pending``; closing it
 needs more or stronger spare cells near the APB corner, which is a
 base-layer change.
 

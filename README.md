@@ -223,10 +223,17 @@ Known weaknesses, kept as listed misses:
 - The RTL assertions hold only after the first reset; the testbench asserts
   both resets from time zero.
 - With Verilator's random start state, the bench's reset run stops on RTL
-  assertions within the first nanosecond for 8 of 12 seeds tried; seed 1,
-  which sign-off uses, passes, and so do 5, 10 and 11. The assertions are
-  guarded by the synchronized reset, which most likely starts at a random
-  1 before the first clock edge; the cause was not studied further.
+  assertions at 0 or 1 ns for 8 of 12 seeds tried; seed 1, which sign-off
+  uses, passes, and so do 5, 10 and 11. Every assertion is disabled only
+  while the synchronized reset of its domain is not 1, and that register
+  starts at a random value, so a clock edge before the synchronizer has
+  taken the reset input checks random state. In a scratch copy of the
+  bench, `$assertoff` at time zero and `$asserton` once both synchronized
+  resets are 0 let 10 of the 12 seeds pass; seeds 3 and 7 still stop at
+  time zero, where the simulator evaluates the assertion ahead of the
+  bench's first statement, and clocks declared with a start value of 0 did
+  not change that. The committed benches are those of the releases and
+  were not changed.
 - Hold at FF has only +6.8 ps in hand.
 - The gate-level scan and reset runs are zero-delay, and the reset run covers
   the idle block only.
