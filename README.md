@@ -59,8 +59,9 @@ model checks, layout, floorplan, spare and LEF checks, the equivalence
 proof, scan shift, reset from X and the unit bench), so that `make
 signoff-1.2: some step FAILED` stands for sign-off's slew miss alone. CI
 (`make check`) on `25dd615` passed all 13 steps in 29 minutes on a machine
-that also ran the release, and on `9f61fb9`, with the renewed record rows,
-in 34 minutes. Figures below come from the release run.
+that also ran the release, on `9f61fb9`, with the renewed record rows,
+in 34 minutes, and on `c4be26b` in 38 minutes, its layout sign-off step
+taking 31 of them. Figures below come from the release run.
 
 Since the first release run of `4d3c6f9`, the ECO routing keeps a free
 track beside each clock wire on M4 and above, which brings the west input
