@@ -67,7 +67,7 @@ start signoff-early signoff run signoff/dwb.toml --early build/dwb/place/dwb.def
 # Constraints, macros, supplies, routing and slack of the routed block. An
 # open item fails here unless signoff/pending lists it.
 start signoff-layout signoff run signoff/dwb.toml --only constrained,exceptions,sdc,macros,grid,placement,routing,slack \
-  --out build/signoff/layout -j 4
+  --out build/signoff/layout -j 6
 
 # The last netlist against the RTL
 start equiv make equiv
