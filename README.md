@@ -58,10 +58,12 @@ check passing, and every own check passing (views with their LEF, SDC and
 model checks, layout, floorplan, spare and LEF checks, the equivalence
 proof, scan shift, reset from X and the unit bench), so that `make
 signoff-1.2: some step FAILED` stands for sign-off's slew miss alone. CI
-(`make check`) on `25dd615` passed all 13 steps in 29 minutes on a machine
-that also ran the release, on `9f61fb9`, with the renewed record rows,
-in 34 minutes, and on `c4be26b` in 38 minutes, its layout sign-off step
-taking 31 of them. Figures below come from the release run.
+(`make check`) passed all 13 steps on each commit it ran on: `25dd615` in
+29 minutes on a machine that also ran the release, `9f61fb9` (with the
+renewed record rows) in 34 and `c4be26b` in 38 minutes. On `c4be26b` the
+layout sign-off step took 31 of those minutes. With that step running six
+checks at a time (`819705d`), CI took 28.5 minutes. Figures below come from
+the release run.
 
 Since the first release run of `4d3c6f9`, the ECO routing keeps a free
 track beside each clock wire on M4 and above, which brings the west input
