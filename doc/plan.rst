@@ -1364,3 +1364,172 @@ islands of release 1.1 therefore serve a change of a few gates near any
 cell, as planned, but not one of about 30 gates in one corner. A later
 release that expects such changes needs more spare cells near the APB
 registers, or spare buffers of higher drive, which are base-layer changes.
+
+Release 1.3 by base-layer ECO
+=============================
+
+Release 1.3 makes release 1.2's change again, with new cells placed where
+the logic needs them, so that the long-stall interrupt reaches a layout that
+meets every limit. The function is release 1.2's (Leven-DWB interface,
+section Long stall), and ``ID`` reads version 0x04, so that each release's
+layout reads its own version. Release 1.2's spare islands held too few
+cells near the APB registers, and three mappings onto them missed the slew
+limit, so the base masks are made again. The ECO starts from release 1.1's
+final database (the ``eco-1.1`` stage), the last signed-off base. Release
+1.2's wiring is not carried over, so the 31 spares that it used are spare
+again and untouched.
+
+The RTL and testbench patches of release 1.3 sit on top of release 1.2's
+(``eco/rtl-1.3.patch`` and ``eco/tb-1.3.patch`` after the four earlier
+patches). The function is release 1.2's, so stacking keeps one description
+of it, and release 1.3's own patches hold only the version and the bench's
+changes. Release 1.2's patches stay as they are.
+
+Logic
+-----
+
+The patch comes from ``scripts/eco_cones.py``, as for release 1.1, with
+release 1.1's synthesized netlist as the base and the netlist of the
+patched RTL as the new one. A trial on release 1.2's netlist gave 3 changed
+endpoints (the data inputs of ``irq``, ``apb_prdata[2]`` and
+``apb_prdata[8]``), 2 new flops (``irq_status[2]`` and ``irq_enable[2]``)
+and 76 gates in their cones. With version 0x04 against release 1.1's 0x02,
+bits 9 and 10 of ``apb_prdata`` change in place of bit 8. Gates of the old
+cones that no longer drive anything are removed, and the sign-off
+configuration lists each one.
+
+Placement
+---------
+
+The APB registers lie between 12 and 41 um east and under 8 um north, and
+the stall bits of the report register, which feed the long-stall term,
+between 36 and 64 um east and under 16 um north. Each new cell starts at
+the mean of the pins that it connects to, and the two new flops start
+beside the gates that drive their data. All are legalized with every start
+cell locked, so no existing cell moves or changes size. The fill cells are
+taken out first and put back last.
+
+Each existing net that gains a pin is listed in the stage's reports with
+its driver, its added pins and the length that they add. The new cells and
+every net that reaches one are then repaired for slew, capacitance and
+fanout with every start cell and every other net held (``dont_touch``), so
+the repair sizes new gates and puts buffers at the drivers of new
+connections, and nowhere else.
+
+Clock and scan
+--------------
+
+Each new flop joins the ungated ``pclk`` leaf of the register of the same
+name's bit 1 (``clknet_leaf_6_pclk`` for both, 9 loads), well inside the
+fanout limit of 32. That leaf net gains a pin and is routed again with the
+tree's double-spacing rule. Each new flop joins the APB scan chain after the
+nearest APB flop that is not part of a synchronizer, as in release 1.1, so
+the APB chain grows from 258 to 260 flops.
+
+Hold at FF
+----------
+
+Release 1.1's sign-off times one path below +6.8 ps of hold at FF, in both
+modes: the scan link into ``u_cmd_cdc.u_core.status_cycles[13]``, at +3.4 ps.
+It gets a new buffer (``BUFx2``) placed beside the flop, in front of its
+scan input. The next paths, the address inputs 6 and 0 of a line-buffer
+macro at +6.82 and +6.85 ps, are above the bar, and their nets are held, so
+they keep their figures. After the new cells are placed, the stage times
+both modes at FF on estimated wires, and each new or changed endpoint
+under +10 ps gets a buffer of its own beside its capture pin.
+
+Spare island
+------------
+
+A new island, ``spare_apb``, is placed at (36, 8) um, between the APB
+registers and the stall bits. Its mix covers release 1.2's gate map, which
+needed 9 NAND2, 8 NOR2, 7 inverters, 3 AO22, a buffer, 2 flops and a
+buffer for hold:
+
++-------------+-------+--------------------------------------------------+
+| cell        | count | reason                                           |
++=============+=======+==================================================+
+| ``NAND2x1`` | 12    | release 1.2 used 9                               |
++-------------+-------+--------------------------------------------------+
+| ``NOR2x1``  | 12    | release 1.2 used 8                               |
++-------------+-------+--------------------------------------------------+
+| ``INVx1``   | 8     | release 1.2 used 7                               |
++-------------+-------+--------------------------------------------------+
+| ``AO22x1``  | 4     | release 1.2 used 3, as muxes and wide ORs        |
++-------------+-------+--------------------------------------------------+
+| ``SDFHx1``  | 4     | release 1.2 used 2                               |
++-------------+-------+--------------------------------------------------+
+| ``BUFx2``,  | 2, 2  | drive 2 and 4, for a long link or a hold delay   |
+| ``BUFx4``   |       |                                                  |
++-------------+-------+--------------------------------------------------+
+| ``TIELOx1`` | 6     | 92 spare inputs, at most 16 on each tie          |
++-------------+-------+--------------------------------------------------+
+
+The cells are placed and held as release 1.1's islands are: inputs tied
+low, outputs open, ``dont_touch``, flops off the clock tree and the scan
+chains. The spare check covers the new island with this mix.
+
+Whether release 1.2's change would have fitted is a paper check against its
+gate map (``scripts/island_fit.py``). It puts every gate and flop of the map
+in the island, joins each tapped net at its existing pin nearest to the
+island and each register at its place in release 1.1's layout, and takes the
+half-perimeter of each new net. At (36, 8) um the longest is 32.7 um (the
+inverted stall bit 28), against the 40 um that a drive-1 cell carries within
+200 ps at SS. The island's own spread is added when the check is run again
+on the placed island. The check does not route or time the map.
+
+Routing
+-------
+
+Only nets that gain or lose a pin lose their wiring. They are routed in a
+scratch copy of the layout in which every other net is a fixed net of
+shapes, as in release 1.2, and their wiring is spliced into the patched
+DEF. In that copy every clock wire on M4 and above is widened by a track on
+each side, and the rerouted clock leaf has the tree's double spacing, so
+clock wires keep their free track. Signals stay on M2 to M7, off the
+reserved M7 bands, and the supply layers V7, M8, V8 and M9 do not change;
+the stage compares the GDS with release 1.1's layer by layer and stops if
+any of those four differs.
+
+Timing by mode
+--------------
+
+The layout flow times one merged mode in which ``scan_en`` and
+``test_mode`` are free. In that mode the APB reset reaches ``irq`` through
+the reset synchronizer's test bypass within the reset's 909 ps bound, a path
+that neither sign-off mode has: the functional mode holds ``test_mode`` at
+0, and the shift mode bounds the reset at 10 ns. Release 1.2's flow
+reported it at -92.6 ps. The ``eco-1.3`` stage therefore times the
+functional and the shift mode each with sign-off's own constraints, and
+repairs and reports by those alone. No exception is added.
+
+Targets
+-------
+
++---------------------------+----------+---------------------------------------------+
+| figure                    | target   | made of                                     |
++===========================+==========+=============================================+
+| cells added               | 200      | about 80 of the patch, 50 of the island,    |
+|                           | at most  | hold buffers and repair buffers             |
++---------------------------+----------+---------------------------------------------+
+| start cells removed       | 80       | dead gates of the old cones, each one       |
+|                           | at most  | listed in the configuration                 |
++---------------------------+----------+---------------------------------------------+
+| start cells moved         | 0        |                                             |
++---------------------------+----------+---------------------------------------------+
+| start cells resized       | 0        |                                             |
++---------------------------+----------+---------------------------------------------+
+| nets rerouted             | 400      | the patch's nets, the nets of removed       |
+|                           | at most  | cells, scan links, the clock leaf, hold     |
+|                           |          | buffers and the island's tie nets           |
++---------------------------+----------+---------------------------------------------+
+| hold at FF                | +6.8 ps  | release 1.0's figure, every mode            |
+|                           | or more  |                                             |
++---------------------------+----------+---------------------------------------------+
+| setup, other hold, slew,  | limits   | every mode, at SS, TT and FF, on the        |
+| capacitance, fanout       | met      | extracted layout                            |
++---------------------------+----------+---------------------------------------------+
+| supply layers             | as       | no change on V7, M8, V8 or M9               |
+|                           | release  |                                             |
+|                           | 1.1      |                                             |
++---------------------------+----------+---------------------------------------------+
