@@ -11,11 +11,15 @@ specification and ECO plan before the patch was written. Rows 29 to 42 come
 from a review of release 1.2's change (the long-stall bit and its
 metal-only ECO), made on its specification, the ECO plan with its first
 gate map, and the first run of the ECO stage. Rows 43 and 44 are own checks
-that failed in release 1.2's first release run. The design described in
-Leven-DWB specification carries every fix. The status column gives the
-state after the whole sign-off run on route-6 for rows 1 to 17, after
-release 1.1's release run for rows 18 to 28, and after release 1.2's
-release run for rows 29 to 44 (see the run table): a run named there
+that failed in release 1.2's first release run. Rows 45 to 52 come from a
+review of release 1.3's ECO plan (commit ``09b4706``), made on the plan,
+release 1.1's layout and sign-off reports and a trial patch, before the
+first run of the ``eco-1.3`` stage. Rows 53 to 55 were found while release
+1.3 was built. The design described in Leven-DWB specification carries
+every fix. The status column gives the state after the whole sign-off run
+on route-6 for rows 1 to 17, after release 1.1's release run for rows 18 to
+28, after release 1.2's release run for rows 29 to 44, and after release
+1.3's release run for rows 45 to 55 (see the run table): a run named there
 passed, and an open row says what is left.
 
 .. list-table::
@@ -467,3 +471,106 @@ passed, and an open row says what is left.
      - views model check at SS, TT and FF (worst 4.0 ps), views
        self-test
      - passes in rel-1.2b
+   * - 45
+     - Once the fill is out, no row gap near the APB registers is as wide
+       as a scan flop, so the new flops and the island's flops land 13 to
+       20 um away. A new bit on the clock leaf of its bit 1 would stretch
+       that leaf from about 10 to 65 um, and a scan link after
+       ``decided`` would gain a 37 um branch (about 200 ps at SS).
+     - layout
+     - Each new flop takes the ungated ``pclk`` leaf and the scan
+       neighbour nearest to its legal place.
+     - stage reports ``new_clocks.rpt`` and ``new_scan.rpt``; sign-off
+       electrical
+     - open
+   * - 46
+     - The island check measured only the new branch of a net that exists
+       already. The inverted stall bit 28 spans 36.9 um whole at (36, 8)
+       um, an estimated 197 to 211 ps at SS.
+     - plan
+     - Existing nets are measured whole, each map gate takes a cell of
+       its kind in the placed island, and the island moves to (42, 8) um
+       (31.5 um longest on paper).
+     - ``make island-fit-1.3`` on the placed island
+     - open
+   * - 47
+     - The trial patch hung three new inverters (4.7 fF) on the APB
+       reset's bypass net, which a start cell drives 90 um and which has
+       the block's largest slew at TT and FF: an estimated 195 ps at SS.
+     - layout
+     - New inverters or buffers on one input are merged, and the stage
+       reports the worst slew of every existing net that gains a pin.
+       Release 1.3's own patch has one inverter and one buffer there.
+     - stage report ``gained_slew_ss.rpt``; sign-off electrical
+     - open
+   * - 48
+     - ``apb_psel`` and ``apb_pwdata[2:0]`` pass a hold buffer and then an
+       input buffer, and the patch joined the net between the two, so the
+       new port paths skipped the input buffer.
+     - layout
+     - A port's new loads follow the chain of single-load buffers to its
+       end.
+     - stage report ``gained_loads.rpt`` (new loads on the input
+       buffers' nets); sign-off slack and port budgets
+     - open
+   * - 49
+     - The spare check counted an island's cells by name alone, so four
+       ``BUFx2`` passed for two ``BUFx2`` and two ``BUFx4``, and every tie
+       was held to 17 loads.
+     - check
+     - An island off the grid is given master by master, with its own tie
+       limit (16).
+     - spare check; it fails on a wrong master and on a tie limit of 15
+     - open
+   * - 50
+     - The scan links into ``collect_cycles[12]`` and ``[13]``, at +7.0
+       and +7.1 ps of hold at FF, sit 4 to 5 um from the new hold buffer,
+       on a clock leaf whose wires below M4 have no free track.
+     - timing
+     - Both links get a hold buffer too, and the stage reports every path
+       within 0.5 ps of +6.8 ps at FF.
+     - stage report ``hold_near_ff.rpt``; sign-off goal ``hold_slack_ns``
+     - open
+   * - 51
+     - The interface still gave ``ID`` as 0x44570304.
+     - documentation
+     - The ``ID`` row gives 0x44570404 and says which versions have bit 2.
+     - bench ID checks (0x44570404)
+     - open
+   * - 52
+     - The plan put every APB register under 8 um north; three lie up to
+       19 um north.
+     - documentation
+     - Corrected.
+     - none needed
+     - done
+   * - 53
+     - New cells in gaps under held M2 wires left 73 routing faults: the
+       scan flops' M2 pins shorted with wires above them, and pin access
+       beside held wires broke end-of-line rules.
+     - layout
+     - New cells take only gaps with at most two M2 wires above them, and
+       flops only gaps with none (``scripts/eco_sites.py``).
+     - stage route check (opens and rule faults), sign-off routing and DRC
+     - open
+   * - 54
+     - With a random start, the reset run stopped on RTL assertions at
+       0.454 or 1.363 ns for 8 of 12 seeds. The synchronized reset read
+       by each disable clause starts random, and Verilator runs the
+       bench's initial blocks before it settles continuous assignments,
+       so holding assertions until the synchronized resets read 0 still
+       let seeds 3 and 7 through.
+     - testbench
+     - Release 1.3's bench holds every assertion off until each reset
+       input has been low at three edges of its clock, then turns all of
+       them on for the rest of the run. It reads only ports.
+     - reset run on seeds 1 to 12 (12 pass); a forced bank conflict at
+       300 ns and a forced result fault at 40 ns each stop the run
+     - open
+   * - 55
+     - The first version of that bench read the synchronized resets inside
+       the design, which sign-off's design check refuses.
+     - testbench
+     - The bench waits on the reset inputs and clocks alone.
+     - sign-off design check
+     - open

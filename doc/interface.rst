@@ -101,8 +101,10 @@ change at that edge is not seen.
 +--------+-----------------+--------+--------------+--------------------------------+
 | offset | name            | access | reset        | contents                       |
 +========+=================+========+==============+================================+
-| 0x000  | ``ID``          | RO     | 0x44570304   | 31:16 0x4457, 15:8 version     |
-|        |                 |        |              | 0x03, 7:0 ``LANES``            |
+| 0x000  | ``ID``          | RO     | 0x44570404   | 31:16 0x4457, 15:8 version     |
+|        |                 |        |              | 0x04, 7:0 ``LANES``; versions  |
+|        |                 |        |              | 0x03 and 0x04 have bit 2 of    |
+|        |                 |        |              | ``IRQ_ENABLE``/``IRQ_STATUS``  |
 +--------+-----------------+--------+--------------+--------------------------------+
 | 0x004  | ``JOB``         | RW     | 0x00000000   | descriptor (below), all 32     |
 |        |                 |        |              | bits read back as written      |
@@ -141,7 +143,8 @@ change at that edge is not seen.
 |        |                 |        |              | 0xFFFF                         |
 +--------+-----------------+--------+--------------+--------------------------------+
 
-``ID`` reads 0x44570302 in a build with two lanes. Release 1.1 reads
+``ID`` reads 0x44570402 in a build with two lanes. Release 1.2 reads
+version 0x03 and has the same registers as release 1.3. Release 1.1 reads
 version 0x02 and has no bit 2 in ``IRQ_ENABLE`` and ``IRQ_STATUS``. Release
 1.0 reads version 0x01 and has no ``STALLS`` either, so its address 0x024
 reads 0. Unlisted bits of the
