@@ -185,6 +185,63 @@ $(BUILD)/keys/eco-1.2: $(ECO11_DB) $(ECO12_PATCH) FORCE
 	    flow/splice_routes.py flow/read_def.tcl flow/eco_metal_finish.tcl tools/route_checks.tcl scripts/gds_layer_diff.py flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl flow/report.tcl flow/merge_gds.py \
 	    flow/shift_report.tcl tools/eco.mk,)
 
+# Release 1.3: release 1.2's change as new cells on release 1.1's database
+# Release 1.2's patches and those of release 1.3 are applied to a copy, the
+# copy is synthesized as before, and the ECO stage copies the changed cones
+# from that netlist into release 1.1's final database, with a spare island
+# in the APB corner.
+ECO13_PATCHES := $(ECO12_PATCHES) eco/rtl-1.3.patch eco/tb-1.3.patch
+ECO13_SRC := $(BUILD)/eco-1.3-src
+ECO13_SYNTH_DIR := $(BUILD)/eco-1.3-synth
+ECO13_DIR := $(BUILD)/eco-1.3
+ECO13_RTL_FILES := $(subst $(ECO11_SRC),$(ECO13_SRC),$(ECO11_RTL_FILES))
+ECO13_SYNTH_NETLIST := $(ECO13_SYNTH_DIR)/dwb.v
+ECO13_PATCH := $(ECO13_SYNTH_DIR)/patch.tcl
+ECO13_DB := $(ECO13_DIR)/dwb.odb
+
+.PHONY: eco-1.3-src eco-1.3-synth eco-1.3-patch eco-1.3
+
+eco-1.3-src: $(ECO13_SRC)/applied
+eco-1.3-synth: $(ECO13_SYNTH_NETLIST)
+eco-1.3-patch: $(ECO13_PATCH)
+eco-1.3: $(ECO13_DB)
+
+$(BUILD)/keys/eco-1.3-src: FORCE
+	$(call write_key,$(RTL_FILES) $(shell find tb -type f | sort) $(ECO13_PATCHES),)
+
+$(ECO13_SRC)/applied: $(BUILD)/keys/eco-1.3-src
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	for patch in $(ECO13_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch > $(@D)/$$(basename $$patch .patch).log || exit 1; \
+	done
+	sha256sum $(ECO13_PATCHES) > $@
+
+$(BUILD)/keys/eco-1.3-synth: $(ECO13_SRC)/applied FORCE
+	$(call write_key,$(ECO13_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/eco_1_3.mk,LANES=$(LANES))
+
+# Cells and connections of the patch, against release 1.1's netlist
+$(ECO13_PATCH): $(ECO13_SYNTH_NETLIST) $(ECO11_SYNTH_NETLIST) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --base $(ECO11_SYNTH_NETLIST) --new $(ECO13_SYNTH_NETLIST) --lef $(KIT_LEF) \
+	    --liberty $(KIT_LOGIC_LIBERTY) --prefix eco13_ --tcl $@ --report $(ECO13_SYNTH_DIR)/cones.rpt
+
+# Row gaps near the change with room under the held M2 wires
+ECO13_SITES := $(ECO13_SYNTH_DIR)/sites.tcl
+ECO13_SITES_ARGS := --window 0,0,232,155 --margin 0.05 --gate-tracks 1 --buffer-tracks 2
+
+$(BUILD)/keys/eco-1.3-sites: $(ECO11_DB) FORCE
+	$(call write_key,$(ECO11_DIR)/dwb.def scripts/eco_sites.py,$(ECO13_SITES_ARGS))
+
+$(ECO13_SITES): $(BUILD)/keys/eco-1.3-sites
+	python3 scripts/eco_sites.py $(ECO11_DIR)/dwb.def $(ECO13_SITES_ARGS) --tcl $@
+
+$(BUILD)/keys/eco-1.3: $(ECO11_DB) $(ECO13_PATCH) $(ECO13_SITES) FORCE
+	$(call write_key,$(ECO11_DIR)/dwb.def $(ECO11_DIR)/scan_chains.txt $(ECO13_PATCH) $(ECO13_SITES) $(FUNC_SDC) $(SHIFT_SDC) \
+	    $(FLOW_SETUP) flow/eco_cells.tcl flow/eco_cells_route.tcl flow/eco_cells_repair.tcl flow/splice_routes.py flow/read_def.tcl \
+	    flow/eco_cells_finish.tcl \
+	    tools/route_checks.tcl scripts/gds_layer_diff.py flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl \
+	    flow/report.tcl flow/merge_gds.py flow/shift_report.tcl tools/eco_1_3.mk,)
+
 FORCE:
 
 # A failed step leaves no result behind for the next run to take
@@ -195,6 +252,7 @@ clean:
 
 include tools/flow.mk
 include tools/eco.mk
+include tools/eco_1_3.mk
 include tools/views.mk
 -include tools/sim.mk
 include tools/gate_sim.mk
@@ -295,3 +353,45 @@ readme-picture-1.2: $(ECO12_DB)
 	    || { tail -20 $(ECO12_DIR)/readme_picture.log; exit 1; }
 	@grep -E "^macros|^M7 bands|^spares|^wrote" $(ECO12_DIR)/readme_picture.log
 	magick $(ECO12_DIR)/readme.png -colors 64 -strip PNG8:doc/images/dwb_1_2.png
+
+# Release 1.3: views of the base-layer ECO stage, the whole sign-off of its
+# configuration and the project's own checks on its netlist. Every step
+# runs and the target fails if any fails. Spare flops stay off the chains.
+ECO13_VIEWS_DIR := $(BUILD)/views-1.3
+ECO13_GATE_RTL := $(ECO13_RTL_FILES) $(sort $(wildcard tb/models/*.sv))
+ECO13_ISLAND := spare_apb=flop:SDFHx1_ASAP7_75t_R:4,nand:NAND2x1_ASAP7_75t_R:12,nor:NOR2x1_ASAP7_75t_R:12,inv:INVx1_ASAP7_75t_R:8,mux:AO22x1_ASAP7_75t_R:4,buf:BUFx2_ASAP7_75t_R:2,buf:BUFx4_ASAP7_75t_R:2,tie:TIELOx1_ASAP7_75t_R:6,maxtie:16
+
+.PHONY: views-1.3 signoff-1.3 island-fit-1.3 readme-picture-1.3
+views-1.3: $(ECO13_DB)
+	$(MAKE) --no-print-directory views VIEWS_STAGE=$(ECO13_DIR) VIEWS_DIR=$(ECO13_VIEWS_DIR) VIEWS_TIMING=tools/views_timing.tcl
+
+# Release 1.2's gate map against the placed island of release 1.3, on paper
+island-fit-1.3: $(ECO13_DB) $(ECO12_PATCH)
+	python3 scripts/island_fit.py --def $(ECO13_DIR)/dwb.def --map $(ECO12_MAP) --taps $(ECO12_SYNTH_DIR)/spares.rpt \
+	    --island spare_apb_ | tee $(ECO13_DIR)/reports/island_fit.rpt
+
+signoff-1.3: $(ECO13_DB)
+	@status=0; \
+	$(MAKE) --no-print-directory views-1.3 || status=1; \
+	signoff run signoff/dwb_1_3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/check_layout.py $(ECO13_DIR) --stage eco || status=1; \
+	python3 scripts/check_floorplan.py $(PLACE_DIR)/dwb.def || status=1; \
+	python3 scripts/check_spares.py $(ECO13_DIR)/dwb.def --island $(ECO13_ISLAND) || status=1; \
+	$(MAKE) --no-print-directory island-fit-1.3 || status=1; \
+	python3 scripts/check_lef.py $(ECO13_VIEWS_DIR)/dwb.lef --bands $(ECO13_VIEWS_DIR)/m7_bands.txt --def $(ECO13_DIR)/dwb.def || status=1; \
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO13_DIR)/dwb.v EQUIV_STAGES=$(ECO13_SYNTH_DIR)/stages \
+	    RTL_FILES="$(ECO13_RTL_FILES)" EQUIV_BUILD=build/equiv-1.3 || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x NETLIST=$(ECO13_DIR)/dwb.v CHAINS=$(ECO13_DIR)/scan_chains.txt \
+	    GATE_BUILD=build/gatesim-1.3 GATE_RTL_FILES="$(ECO13_GATE_RTL)" SCAN_OFF_CHAIN='spare_*' || status=1; \
+	$(MAKE) --no-print-directory unit-accumulator || status=1; \
+	[ $$status -eq 0 ] && echo "make signoff-1.3: every step passed" || echo "make signoff-1.3: some step FAILED"; \
+	exit $$status
+
+# Picture of release 1.3 for the README, wide enough to read the islands,
+# with the new cells, the new island and the untouched spares marked
+readme-picture-1.3: $(ECO13_DB)
+	klayout -zz -r flow/readme_picture.py -rd def_file=$(ECO13_DIR)/dwb.def -rd png_file=$(ECO13_DIR)/readme.png \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd width=1400 -rd new_prefix=eco13_ -rd new_island=spare_apb \
+	    > $(ECO13_DIR)/readme_picture.log 2>&1 || { tail -20 $(ECO13_DIR)/readme_picture.log; exit 1; }
+	@grep -E "^macros|^M7 bands|^spares|^new|^wrote" $(ECO13_DIR)/readme_picture.log
+	magick $(ECO13_DIR)/readme.png -colors 64 -strip PNG8:doc/images/dwb_1_3.png

@@ -1394,23 +1394,50 @@ patched RTL as the new one. A trial on release 1.2's netlist gave 3 changed
 endpoints (the data inputs of ``irq``, ``apb_prdata[2]`` and
 ``apb_prdata[8]``), 2 new flops (``irq_status[2]`` and ``irq_enable[2]``)
 and 76 gates in their cones. With version 0x04 against release 1.1's 0x02,
-bits 9 and 10 of ``apb_prdata`` change in place of bit 8. Gates of the old
-cones that no longer drive anything are removed, and the sign-off
-configuration lists each one.
+bits 9 and 10 of ``apb_prdata`` change in place of bit 8, and the patch of
+release 1.3's netlist has 4 changed endpoints, the 2 flops and 90 gates.
+Gates of the old cones that no longer drive anything are removed, and the
+sign-off configuration lists each one.
+
+Synthesis gives each cone its own inverter of a shared signal. The trial
+patch hung three new inverters on the APB reset's bypass net, which runs
+90 um along the south edge from a start cell that may not be resized and
+already has the block's largest slew at TT and FF. New inverters or buffers
+with the same input are therefore merged into one, so that an existing net
+gains one pin for them. Where a cone starts at an APB input, it joins the
+net after the port's buffers. On ``apb_psel`` and ``apb_pwdata[2:0]`` that
+is after a hold buffer and an input buffer, so the new loads follow the
+chain of single-load buffers to its end.
 
 Placement
 ---------
 
-The APB registers lie between 12 and 41 um east and under 8 um north, and
-the stall bits of the report register, which feed the long-stall term,
-between 36 and 64 um east and under 16 um north. Each new cell starts at
-the mean of the pins that it connects to, and the two new flops start
-beside the gates that drive their data. All are legalized with every start
-cell locked, so no existing cell moves or changes size. The fill cells are
-taken out first and put back last.
+The APB registers lie between 12 and 41 um east, all but three under 8 um
+north, and the stall bits of the report register, which feed the
+long-stall term, between 36 and 64 um east and under 16 um north. Each new
+cell starts at the mean of the pins that it connects to, and the two new
+flops start beside the gates that drive their data. All are legalized with
+every start cell locked, so no existing cell moves or changes size. The fill
+cells are taken out first and put back last. Note that once the fill is
+out, no row gap between 26 and 46 um east and under 16 um north is as wide
+as a scan flop (1.35 um), so the new flops land 13 to 20 um from the
+registers beside them.
+
+Every other wire is held, so a new cell must also leave its pins reachable
+under the M2 wires that already run above its row. A first run put new
+cells in any free gap and left 73 routing faults: scan flops, whose pins
+carry M2, shorted with wires above them, and pins beside held wires broke
+the end-of-line rules. New cells therefore take only gaps with at most one
+M2 wire above them, and flops only gaps with none. ``scripts/eco_sites.py``
+finds those gaps in release 1.1's layout, and the legalizer sees the
+others as blockages, for the other cells first and then for the flops.
+Near the APB corner such gaps are few, so some new cells land up to 30 um
+from their start, and the repair below buffers the nets that this makes
+long.
 
 Each existing net that gains a pin is listed in the stage's reports with
-its driver, its added pins and the length that they add. The new cells and
+its driver and its added pins, and after routing with its worst slew at SS.
+The new cells and
 every net that reaches one are then repaired for slew, capacitance and
 fanout with every start cell and every other net held (``dont_touch``), so
 the repair sizes new gates and puts buffers at the drivers of new
@@ -1419,12 +1446,14 @@ connections, and nowhere else.
 Clock and scan
 --------------
 
-Each new flop joins the ungated ``pclk`` leaf of the register of the same
-name's bit 1 (``clknet_leaf_6_pclk`` for both, 9 loads), well inside the
-fanout limit of 32. That leaf net gains a pin and is routed again with the
-tree's double-spacing rule. Each new flop joins the APB scan chain after the
-nearest APB flop that is not part of a synchronizer, as in release 1.1, so
-the APB chain grows from 258 to 260 flops.
+Each new flop joins the ``pclk`` leaf nearest to its legal place that
+hangs on no clock gate, within the fanout limit of 32. Every endpoint of the
+APB leaves near the corner has at least +21 ps of hold at FF, so the leaves'
+different latencies leave room. The leaf net gains a pin and is routed
+again with the tree's double-spacing rule. Each new flop joins the APB scan
+chain after the APB flop nearest to its legal place that is not part of a
+synchronizer, as in release 1.1, so the APB chain grows from 258 to 260
+flops.
 
 Hold at FF
 ----------
@@ -1432,16 +1461,17 @@ Hold at FF
 Release 1.1's sign-off times one path below +6.8 ps of hold at FF, in both
 modes: the scan link into ``u_cmd_cdc.u_core.status_cycles[13]``, at +3.4 ps.
 It gets a new buffer (``BUFx2``) placed beside the flop, in front of its
-scan input. The next paths, the address inputs 6 and 0 of a line-buffer
-macro at +6.82 and +6.85 ps, are above the bar, and their nets are held, so
-they keep their figures. After the new cells are placed, the stage times
-both modes at FF on estimated wires, and each new or changed endpoint
-under +10 ps gets a buffer of its own beside its capture pin.
+scan input. The links into ``collect_cycles[12]`` and ``[13]``, at +7.0 and
++7.1 ps, sit 4 to 5 um from it, on a clock leaf whose wires below M4 have
+no free track, so they get a buffer each as well. The address inputs 6 and
+0 of a line-buffer macro, at +6.82 and +6.85 ps, lie far from every change
+and keep their nets. After routing, the stage reports every path within
+0.5 ps of the bar at FF.
 
 Spare island
 ------------
 
-A new island, ``spare_apb``, is placed at (36, 8) um, between the APB
+A new island, ``spare_apb``, is placed at (42, 8) um, between the APB
 registers and the stall bits. Its mix covers release 1.2's gate map, which
 needed 9 NAND2, 8 NOR2, 7 inverters, 3 AO22, a buffer, 2 flops and a
 buffer for hold:
@@ -1467,16 +1497,21 @@ buffer for hold:
 
 The cells are placed and held as release 1.1's islands are: inputs tied
 low, outputs open, ``dont_touch``, flops off the clock tree and the scan
-chains. The spare check covers the new island with this mix.
+chains. The spare check covers the new island with this mix, cell by cell
+and master by master, and holds each of its ties to 16 loads. The island's
+flops, like the patch's, land where a scan flop fits.
 
 Whether release 1.2's change would have fitted is a paper check against its
-gate map (``scripts/island_fit.py``). It puts every gate and flop of the map
-in the island, joins each tapped net at its existing pin nearest to the
-island and each register at its place in release 1.1's layout, and takes the
-half-perimeter of each new net. At (36, 8) um the longest is 32.7 um (the
-inverted stall bit 28), against the 40 um that a drive-1 cell carries within
-200 ps at SS. The island's own spread is added when the check is run again
-on the placed island. The check does not route or time the map.
+gate map (``scripts/island_fit.py``). It gives every gate and flop of the
+map a cell of its kind in the island, the one nearest to the registers that
+it connects to, and takes the half-perimeter of each net of the map. A net
+that exists already, a tapped one or a register's output, is measured
+whole, with every pin that it has and the new ones. At the planned point
+(42, 8) um, with every cell on it, the longest is 31.5 um (``report_valid``
+to the island), against the 40 um that a drive-1 cell carries within 200 ps
+at SS. At (36, 8) um it would have been 36.9 um, since the inverted stall
+bit 28 already spans 30 um. The stage's record runs the check again on the
+placed island. The check does not route or time the map.
 
 Routing
 -------
@@ -1484,9 +1519,12 @@ Routing
 Only nets that gain or lose a pin lose their wiring. They are routed in a
 scratch copy of the layout in which every other net is a fixed net of
 shapes, as in release 1.2, and their wiring is spliced into the patched
-DEF. In that copy every clock wire on M4 and above is widened by a track on
-each side, and the rerouted clock leaf has the tree's double spacing, so
-clock wires keep their free track. Signals stay on M2 to M7, off the
+DEF. Release 1.2 widened every fixed clock wire on M4 and above by a track
+in that copy, and its router then spent its rounds on some 92,000 overlaps
+of those shapes with their neighbours. Here the changed signal nets take
+double spacing on M4 and above instead, and the rerouted clock leaf has the
+tree's own double-spacing rule, so every clock wire keeps its free track
+there as before. Signals stay on M2 to M7, off the
 reserved M7 bands, and the supply layers V7, M8, V8 and M9 do not change;
 the stage compares the GDS with release 1.1's layer by layer and stops if
 any of those four differs.

@@ -2,7 +2,7 @@
 # reserved M7 bands over the signal routing, drawn pale, and with a list of
 # used spare cells the spare islands, used cells told apart
 #   klayout -zz -r flow/readme_picture.py -rd def_file=DEF -rd png_file=PNG -rd platform=DIR [-rd width=640]
-#       [-rd used_file=LIST]
+#       [-rd used_file=LIST] [-rd new_prefix=PREFIX -rd new_island=NAME]
 
 import os
 import re
@@ -123,6 +123,47 @@ if "used_file" in globals():
         fail(f"{marked['used']} used spares found of the {len(used)} listed")
     print(f"spares: {len(islands)} islands, {marked['used']} used, {marked['unused']} unused")
 
+# Cells of a base-layer ECO: a mark on each new cell, and the new island
+# framed with its cells marked apart from the untouched spares
+NEW_COLOUR = 0x1565c0
+NEW_ISLAND_COLOUR = 0x00a0a0
+new_layers = None
+if "new_prefix" in globals():
+    if "new_island" not in globals():
+        fail("new_prefix needs new_island")
+    new_layers = [layout.layer(210 + number, 0, kind) for number, kind in
+                  enumerate(("new cells", "new island", "new island frame", "spares", "spare frames"))]
+    half = round(1.0 / layout.dbu)
+    island_name = re.compile(rf"^{re.escape(new_island)}_([a-z]+)\d+$")
+    frames = {}
+    marked = {"new": 0, "island": 0, "spare": 0}
+    for inst in top.each_inst():
+        name = inst.property(1) or ""
+        centre = pya.Point(inst.trans.disp.x, inst.trans.disp.y)
+        mark = pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
+        if name.startswith(new_prefix):
+            top.shapes(new_layers[0]).insert(mark)
+            marked["new"] += 1
+            continue
+        own = island_name.match(name)
+        grid = SPARE_NAME.match(name)
+        if own and own.group(1) != "tie":
+            top.shapes(new_layers[1]).insert(mark)
+            marked["island"] += 1
+            frames[new_island] = pya.Box(centre, centre) + frames.get(new_island, pya.Box(centre, centre))
+        elif grid and grid.group(3) != "tie":
+            top.shapes(new_layers[3]).insert(mark)
+            marked["spare"] += 1
+            key = (grid.group(1), grid.group(2))
+            frames[key] = pya.Box(centre, centre) + frames.get(key, pya.Box(centre, centre))
+    for key, box in frames.items():
+        layer = new_layers[2] if key == new_island else new_layers[4]
+        top.shapes(layer).insert(box.enlarged(round(2.5 / layout.dbu), round(2.5 / layout.dbu)))
+    if not marked["new"] or not marked["island"]:
+        fail(f"no cells named {new_prefix}* or {new_island}_* in the DEF")
+    print(f"new cells: {marked['new']} named {new_prefix}*, {marked['island']} spare cells in {new_island}, "
+          f"{marked['spare']} spare cells in {len(frames) - 1} other islands")
+
 # View: routing pale, M7 signal wires darker, then the bands and the macros
 # on top, and the bands' edges over all. The bands use a half-tone stipple,
 # which the oversampling blends into a see-through tint.
@@ -160,6 +201,13 @@ if spare_layers:
     show(spare_layers[2], ISLAND_COLOUR, ISLAND_COLOUR, dither=1, width=1)
     show(spare_layers[1], UNUSED_COLOUR, UNUSED_COLOUR)
     show(spare_layers[0], USED_COLOUR, USED_COLOUR)
+
+if new_layers:
+    show(new_layers[4], ISLAND_COLOUR, ISLAND_COLOUR, dither=1, width=1)
+    show(new_layers[3], UNUSED_COLOUR, UNUSED_COLOUR)
+    show(new_layers[2], NEW_ISLAND_COLOUR, NEW_ISLAND_COLOUR, dither=1, width=2)
+    show(new_layers[1], NEW_ISLAND_COLOUR, NEW_ISLAND_COLOUR)
+    show(new_layers[0], NEW_COLOUR, NEW_COLOUR)
 
 die = top.bbox_per_layer(layers["OUTLINE"])
 box = pya.DBox(die.left, die.bottom, die.right, die.top) * layout.dbu

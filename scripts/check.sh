@@ -52,14 +52,16 @@ start signoff-rtl signoff run signoff/dwb.toml --only lock,design,bench,coverage
 start layout make eco THREADS="$THREADS"
 
 # The newest release: the patched copy's limits, design rules and
-# testbench. Release 1.1's testbench leaves CI here to keep its time; its
-# release run and make signoff-1.1 still run it.
-start signoff-rtl-1.2 sh -c 'make eco-1.2-src && signoff run signoff/dwb_1_2.toml --only lock,design,bench --out build/signoff/rtl-1.2'
+# testbench. The testbenches of releases 1.1 and 1.2 leave CI here to keep
+# its time; their release runs and make signoff-1.1 and signoff-1.2 still
+# run them.
+start signoff-rtl-1.3 sh -c 'make eco-1.3-src && signoff run signoff/dwb_1_3.toml --only lock,design,bench --out build/signoff/rtl-1.3'
 finish
 
-# Releases 1.1 and 1.2: the two ECO stages from release 1.0's database,
-# each followed by its constraints and taps
-start layout-eco sh -c "make eco-1.1 THREADS=$THREADS && signoff run signoff/dwb_1_1.toml --early build/dwb/eco-1.1/dwb.def --out build/signoff/early-1.1 && make eco-1.2 THREADS=$THREADS && signoff run signoff/dwb_1_2.toml --early build/dwb/eco-1.2/dwb.def --out build/signoff/early-1.2"
+# Releases 1.1 and 1.3: the ECO stages that release 1.3 rests on, each
+# followed by its constraints and taps. Release 1.2's stage leaves CI to
+# keep its time; make signoff-1.2 still builds it.
+start layout-eco sh -c "make eco-1.1 THREADS=$THREADS && signoff run signoff/dwb_1_1.toml --early build/dwb/eco-1.1/dwb.def --out build/signoff/early-1.1 && make eco-1.3 THREADS=$THREADS && signoff run signoff/dwb_1_3.toml --early build/dwb/eco-1.3/dwb.def --out build/signoff/early-1.3"
 
 # Constraints and taps of the placed block in every mode and corner
 start signoff-early signoff run signoff/dwb.toml --early build/dwb/place/dwb.def --out build/signoff/early

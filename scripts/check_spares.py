@@ -170,6 +170,9 @@ def main():
                         help="LEF with the design's cells and macros; by default those of the platform")
     parser.add_argument("--used", help="file listing the spare cells that an ECO has wired; they must be off the ties "
                         "with their outputs connected, and reach is measured to the others")
+    parser.add_argument("--island", action="append", default=[],
+                        help="an island off the grid, as NAME=KIND:MASTER:COUNT,...,maxtie:LOADS; "
+                        "its cells are NAME_KINDINDEX")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -200,10 +203,41 @@ def main():
             if unknown:
                 raise CheckError(f"used spares not in the DEF: {', '.join(unknown[:3])}")
 
+        # Islands off the grid and their contents
+        contents = {}
+        island_masters = {}
+        tie_limits = {}
+        for entry in args.island:
+            island, _, mix = entry.partition("=")
+            if not re.fullmatch(r"spare_[a-z]+", island) or not mix:
+                raise CheckError(f"unreadable --island {entry}")
+            contents[island] = {}
+            for item in mix.split(","):
+                fields = item.split(":")
+                if fields[0] == "maxtie" and len(fields) == 2:
+                    tie_limits[island] = int(fields[1])
+                elif len(fields) == 3:
+                    island_masters.setdefault(island, {}).setdefault(fields[0], Counter())[fields[1]] += int(fields[2])
+                    contents[island][fields[0]] = contents[island].get(fields[0], 0) + int(fields[2])
+                else:
+                    raise CheckError(f"unreadable --island item {item}")
+            if "tie" not in contents[island] or island not in tie_limits:
+                raise CheckError(f"--island {entry} gives no tie count or no maxtie")
+
         # Spares by island, from the component names
         islands = defaultdict(list)
         for name, (master, location) in components.items():
             if not name.startswith("spare_"):
+                continue
+            named = re.fullmatch(r"(spare_[a-z]+)_([a-z]+)(\d+)", name)
+            if named and named.group(1) in contents:
+                island, kind, index = named.group(1), named.group(2), int(named.group(3))
+                if kind not in contents[island]:
+                    failures.append(f"{name}: no spare kind {kind} in {island}")
+                elif kind == "tie" and index >= contents[island]["tie"]:
+                    failures.append(f"{name}: ties are numbered 0 to {contents[island]['tie'] - 1}")
+                else:
+                    islands[island].append((name, kind, index, master, location))
                 continue
             match = SPARE_NAME.match(name)
             if not match:
@@ -221,31 +255,41 @@ def main():
         if not islands:
             raise CheckError("no spare_* cells in the DEF")
 
+        grid = [key for key in islands if isinstance(key, tuple)]
         if args.grid:
             columns, rows = (int(value) for value in args.grid.lower().split("x"))
         else:
-            columns = max(column for column, _ in islands) + 1
-            rows = max(row for _, row in islands) + 1
+            columns = max(column for column, _ in grid) + 1
+            rows = max(row for _, row in grid) + 1
         for column in range(columns):
             for row in range(rows):
                 if (column, row) not in islands:
                     failures.append(f"spare_{column}_{row}: island missing")
-        for column, row in islands:
+        for column, row in grid:
             if column >= columns or row >= rows:
                 failures.append(f"spare_{column}_{row}: island outside the {columns} x {rows} grid")
+        for island in contents:
+            if island not in islands:
+                failures.append(f"{island}: island missing")
 
         # Contents, ties and open outputs
         kinds = Counter()
         kind_masters = defaultdict(set)
         spare_points = []
         largest_fanout = (-1, None)
-        for (column, row), cells in sorted(islands.items()):
-            island = f"spare_{column}_{row}"
-            tie_nets = [f"{island}_low{index}" for index in range(ISLAND["tie"])]
+        for key, cells in sorted(islands.items(), key=lambda item: str(item[0])):
+            island = key if isinstance(key, str) else f"spare_{key[0]}_{key[1]}"
+            mix = contents.get(island, ISLAND)
+            tie_nets = [f"{island}_low{index}" for index in range(mix["tie"])]
             counts = Counter(kind for _, kind, _, _, _ in cells)
-            for kind, wanted in ISLAND.items():
+            for kind, wanted in mix.items():
                 if counts[kind] != wanted:
                     failures.append(f"{island}: {counts[kind]} {kind} cells, {wanted} wanted")
+            for kind, wanted in island_masters.get(island, {}).items():
+                found = Counter(master for _, cell_kind, _, master, _ in cells if cell_kind == kind)
+                if found != wanted:
+                    failures.append(f"{island}: {kind} cells are {dict(found)}, {dict(wanted)} wanted")
+            tie_limit = tie_limits.get(island, MAX_TIE_LOADS)
             points = []
             spare_inputs = set()
             for name, kind, index, master, location in cells:
@@ -298,8 +342,8 @@ def main():
                 strangers = [f"{inst}/{pin}" for inst, pin in loads if (inst, pin) not in spare_inputs]
                 if strangers:
                     failures.append(f"{tie_net}: also reaches {', '.join(strangers[:3])}")
-                if len(loads) > MAX_TIE_LOADS:
-                    failures.append(f"{tie_net}: {len(loads)} loads, over {MAX_TIE_LOADS}")
+                if len(loads) > tie_limit:
+                    failures.append(f"{tie_net}: {len(loads)} loads, over {tie_limit}")
                 if len(loads) > largest_fanout[0]:
                     largest_fanout = (len(loads), tie_net)
             if points:
@@ -331,12 +375,13 @@ def main():
         print(f"FAIL: check cannot run: {error}")
         return 1
 
-    print(f"islands: {len(islands)} on a {columns} x {rows} grid")
+    print(f"islands: {len(grid)} on a {columns} x {rows} grid" +
+          "".join(f", {island} off it" for island in contents))
     if used:
         print(f"used spares: {len(used)}, reach measured to the others")
     print("spare cells: {} ({})".format(
         sum(kinds.values()),
-        ", ".join(f"{kind} {kinds[kind]} {'/'.join(sorted(kind_masters[kind]))}" for kind in ISLAND)))
+        ", ".join(f"{kind} {kinds[kind]} {'/'.join(sorted(kind_masters[kind]))}" for kind in kinds)))
     print(f"largest tie fanout: {largest_fanout[0]} loads, {largest_fanout[1]}, limit {MAX_TIE_LOADS}")
     distance, name, point, spare = worst
     print(f"standard cells measured: {measured}")

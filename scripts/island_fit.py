@@ -39,7 +39,7 @@ def read_def(path):
                     nets[net] = []
                 if net is not None:
                     head = text.split("+")[0]
-                    nets[net].extend(inst for inst, _ in CONNECTION.findall(head) if inst != "PIN")
+                    nets[net].extend(pair for pair in CONNECTION.findall(head) if pair[0] != "PIN")
                     if "+" in text or text.endswith(";"):
                         net = None
     if not places or not nets:
@@ -51,11 +51,15 @@ def plain(name):
     return name.replace("\\[", "[").replace("\\]", "]")
 
 
-def register_place(places, register):
+def register_cell(places, register):
     matches = [name for name in places if plain(name).startswith(register + "$")]
     if len(matches) != 1:
         sys.exit(f"island_fit: FAIL, register {register} matches {len(matches)} cells")
-    return places[matches[0]]
+    return matches[0]
+
+
+def register_place(places, register):
+    return places[register_cell(places, register)]
 
 
 def read_taps(path):
@@ -88,82 +92,110 @@ def main():
     args = parser.parse_args()
 
     places, nets = read_def(args.def_file)
+    taps = read_taps(args.taps)
     if args.island:
-        cells = [place for name, place in places.items() if name.startswith(args.island)]
+        cells = {name: place for name, place in places.items() if name.startswith(args.island)}
         if not cells:
             sys.exit(f"island_fit: FAIL, no cell named {args.island}* in the DEF")
-        xs = sorted(x for x, _ in cells)
-        ys = sorted(y for _, y in cells)
+        xs = sorted(x for x, _ in cells.values())
+        ys = sorted(y for _, y in cells.values())
         island = (xs[len(xs) // 2], ys[len(ys) // 2])
-        spread = max(xs[-1] - xs[0], ys[-1] - ys[0])
     elif args.point:
         island = tuple(float(value) for value in args.point.split(","))
-        spread = 0.0
+        cells = {}
     else:
         sys.exit("island_fit: FAIL, give --island or --point")
-    taps = read_taps(args.taps)
 
-    # Signals of the map: where each is driven and where it is used
-    drivers = {}
-    loads = {}
-    for line in open(args.map):
-        words = line.split("#")[0].split()
-        if not words:
-            continue
-        kind = words[0]
-        if kind == "tap":
-            if words[1] not in taps:
-                sys.exit(f"island_fit: FAIL, tap {words[1]} not in the report")
-            drivers[words[1]] = ("net", taps[words[1]])
-        elif kind == "pin":
-            drivers[words[1]] = ("at", register_place(places, words[2]))
-        elif kind == "gate":
-            drivers[words[1]] = ("at", island)
-            for name in words[3:]:
-                if not name.startswith("@"):
-                    loads.setdefault(name, []).append(island)
-        elif kind == "flop":
-            drivers[words[1]] = ("at", island)
-            data = [word[2:] for word in words if word.startswith("D=")]
-            for name in data:
-                loads.setdefault(name, []).append(island)
-        elif kind == "rewire":
-            loads.setdefault(words[3], []).append(register_place(places, words[1]))
-        elif kind == "delay":
-            continue
-        else:
-            sys.exit(f"island_fit: FAIL, unknown map line: {line.strip()}")
-
-    # A tap is joined at its nearest existing pin
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    worst = (0.0, None)
-    rows = []
-    for signal, (how, where) in drivers.items():
-        points = loads.get(signal, [])
-        if not points:
+    # Lines of the map
+    lines = []
+    for line in open(args.map):
+        words = line.split("#")[0].split()
+        if words:
+            lines.append(words)
+
+    # Fixed ends: registers at their places, taps on their nets
+    fixed = {}
+    for words in lines:
+        if words[0] == "tap":
+            if words[1] not in taps:
+                sys.exit(f"island_fit: FAIL, tap {words[1]} not in the report")
+            fixed[words[1]] = ("net", taps[words[1]])
+        elif words[0] == "pin":
+            cell = register_cell(places, words[2])
+            found = [net for net, members in nets.items() if (cell, words[3]) in members]
+            if len(found) != 1:
+                sys.exit(f"island_fit: FAIL, no single net on {words[2]}/{words[3]}")
+            fixed[words[1]] = ("pin", found[0])
+        elif words[0] not in ("gate", "flop", "rewire", "delay"):
+            sys.exit(f"island_fit: FAIL, unknown map line: {' '.join(words)}")
+
+    # Each gate and flop of the map takes the free island cell of its kind
+    # nearest to the registers that its connections reach, or the planned
+    # point
+    kinds = {"nand": "spare_apb_nand", "nor": "spare_apb_nor", "inv": "spare_apb_inv", "mux": "spare_apb_mux",
+             "buf": "spare_apb_buf", "flop": "spare_apb_flop"}
+    free = {kind: sorted(name for name in cells if plain(name).startswith(prefix) and
+                         plain(name)[len(prefix):].isdigit())
+            for kind, prefix in kinds.items()}
+    where = {}
+    for words in lines:
+        if words[0] not in ("gate", "flop"):
             continue
-        if how == "net":
-            members = [places[name] for name in nets.get(where, []) if name in places]
+        kind = "flop" if words[0] == "flop" else words[2]
+        if not cells:
+            where[words[1]] = island
+            continue
+        anchors = [places[inst] for name in words[3:] if name in fixed
+                   for inst, _ in nets[fixed[name][1]] if inst in places]
+        anchors += [register_place(places, word[7:]) for word in words if word.startswith("beside=")]
+        target = (sum(a[0] for a in anchors) / len(anchors), sum(a[1] for a in anchors) / len(anchors)) \
+            if anchors else island
+        if not free[kind]:
+            sys.exit(f"island_fit: FAIL, the island has too few {kind} cells for the map")
+        best = min(free[kind], key=lambda name: distance(cells[name], target))
+        free[kind].remove(best)
+        where[words[1]] = cells[best]
+
+    # Ends of every signal: its driver, its loads and, for an existing net,
+    # every pin that it already has
+    ends = {}
+    for words in lines:
+        if words[0] == "gate":
+            ends.setdefault(words[1], []).append(where[words[1]])
+            for name in words[3:]:
+                if not name.startswith("@"):
+                    ends.setdefault(name, []).append(where[words[1]])
+        elif words[0] == "flop":
+            ends.setdefault(words[1], []).append(where[words[1]])
+            for word in words:
+                if word.startswith("D="):
+                    ends.setdefault(word[2:], []).append(where[words[1]])
+        elif words[0] == "rewire":
+            ends.setdefault(words[3], []).append(register_place(places, words[1]))
+    rows = []
+    worst = (0.0, None)
+    for signal, points in ends.items():
+        if signal in fixed:
+            how, what = fixed[signal]
+            members = [places[inst] for inst, _ in nets.get(what, []) if inst in places]
             if not members:
-                sys.exit(f"island_fit: FAIL, tap net {where} has no placed cell")
-            start = min(members, key=lambda place: distance(place, island))
-        else:
-            start = where
-        box_x = [start[0]] + [point[0] for point in points]
-        box_y = [start[1]] + [point[1] for point in points]
-        length = max(box_x) - min(box_x) + max(box_y) - min(box_y)
-        rows.append((length, signal, how))
+                sys.exit(f"island_fit: FAIL, {signal} has no placed cell")
+            points = points + members
+        if len(points) < 2:
+            continue
+        length = max(p[0] for p in points) - min(p[0] for p in points) + \
+            max(p[1] for p in points) - min(p[1] for p in points)
+        rows.append((length, signal, fixed.get(signal, ("new",))[0]))
         if length > worst[0]:
             worst = (length, signal)
-
-    print(f"island at ({island[0]:.1f}, {island[1]:.1f}) um, cells spread over {spread:.1f} um")
+    print(f"island at ({island[0]:.1f}, {island[1]:.1f}) um" + (f", {len(cells)} cells" if cells else ", planned point"))
     for length, signal, how in sorted(rows, reverse=True):
-        print(f"  {signal:20s} {length:6.1f} um{'  (tap)' if how == 'net' else ''}")
-    verdict = "PASS" if worst[0] + spread <= args.reach else "FAIL"
-    print(f"island_fit: {verdict}, longest wire {worst[0]:.1f} um ({worst[1]}) plus the island's spread "
-          f"{spread:.1f} um, against {args.reach:.0f} um")
+        print(f"  {signal:20s} {length:6.1f} um  {how}")
+    verdict = "PASS" if worst[0] <= args.reach else "FAIL"
+    print(f"island_fit: {verdict}, longest net {worst[0]:.1f} um ({worst[1]}), against {args.reach:.0f} um")
     return 0 if verdict == "PASS" else 1
 
 
