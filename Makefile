@@ -227,7 +227,7 @@ $(ECO13_PATCH): $(ECO13_SYNTH_NETLIST) $(ECO11_SYNTH_NETLIST) scripts/eco_cones.
 
 # Row gaps near the change with room under the held M2 wires
 ECO13_SITES := $(ECO13_SYNTH_DIR)/sites.tcl
-ECO13_SITES_ARGS := --window 0,0,232,155 --margin 0.05 --gate-tracks 1 --buffer-tracks 2
+ECO13_SITES_ARGS := --window 0,0,232,155 --margin 0.05 --gate-tracks 2
 
 $(BUILD)/keys/eco-1.3-sites: $(ECO11_DB) FORCE
 	$(call write_key,$(ECO11_DIR)/dwb.def scripts/eco_sites.py,$(ECO13_SITES_ARGS))

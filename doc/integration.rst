@@ -577,6 +577,53 @@ buffer. With the inputs timed one by one, the worst hold difference is
 figures at each corner passes (views of the release run of ``25dd615``,
 ``runs/release_1_2.rst``).
 
+Release 1.3
+===========
+
+Release 1.3 makes release 1.2's change again on release 1.1's routed
+database, with new cells in place of spare cells, so that the long-stall
+interrupt reaches a layout that meets every limit. It does not build on
+release 1.2's layout. Ports, pins, pin order and outline are those of
+release 1.1, and every cell of release 1.1 keeps its place and size, apart
+from 11 gates of the old read-data cones that no longer drive anything.
+What changes for the top:
+
+- ``IRQ_STATUS`` bit 2 (long stall) and ``IRQ_ENABLE`` bit 2 behave as in
+  release 1.2, and ``ID`` reads version 0x04 (0x44570404), so software can
+  tell the two layouts apart. Versions 0x03 and 0x04 have bit 2.
+- Every base layer changes where the new cells stand, and the wiring from
+  M1 to M7 where the changed nets run. V7, M8, V8 and M9 are unchanged
+  (``reports/gds_layers.rpt`` of the ECO stage).
+- The hand-off views are rebuilt from the ECO stage
+  (``build/dwb/views-1.3``), one session for each corner.
+- The APB chain (chain 15) grows from 258 to 260 flops with the two new
+  flops. The core chains are those of release 1.1.
+
++----------------------------+----------+------------------------+
+| chains                     | clock    | flops each             |
++============================+==========+========================+
+| 0 to 14                    | ``clk``  | 1,737 to 1,773         |
++----------------------------+----------+------------------------+
+| 15                         | ``pclk`` | 260                    |
++----------------------------+----------+------------------------+
+
+Spare cells
+-----------
+
+Release 1.3 uses no spare cell, so release 1.1's 15 islands keep all 285
+of theirs (17 cells each, ``spare_C_R_KINDn``), and a new island,
+``spare_apb``, serves the APB registers. It holds four ``SDFHx1`` flops,
+twelve ``NAND2x1``, twelve ``NOR2x1``, eight ``INVx1``, four ``AO22x1``,
+two ``BUFx2`` and two ``BUFx4``, named ``spare_apb_KINDn`` (the buffers are
+``buf0`` and ``buf1`` of drive 2, ``buf2`` and ``buf3`` of drive 4), with
+six tie-low cells that hold every input at 0, each with at most 16 loads.
+As in the other islands, the outputs are open and the flops are on no clock
+tree and no scan chain. Its logic cells lie between the APB registers and
+the stall bits of the report register. No row gap in the APB corner is as
+wide as a scan flop under the held wiring, so its flops stand farther off
+(section Release 1.3 of the specification). A paper check of release 1.2's
+change against it is in ``runs/eco_1_3.rst``.
+
 What is signed off and what rests on estimates
 ==============================================
 

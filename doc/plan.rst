@@ -1427,21 +1427,36 @@ Every other wire is held, so a new cell must also leave its pins reachable
 under the M2 wires that already run above its row. A first run put new
 cells in any free gap and left 73 routing faults: scan flops, whose pins
 carry M2, shorted with wires above them, and pins beside held wires broke
-the end-of-line rules. New cells therefore take only gaps with at most one
-M2 wire above them, and flops only gaps with none. ``scripts/eco_sites.py``
+the end-of-line rules. New cells therefore take only gaps with at most two
+M2 wires above them, and flops only gaps with none. ``scripts/eco_sites.py``
 finds those gaps in release 1.1's layout, and the legalizer sees the
 others as blockages, for the other cells first and then for the flops.
-Near the APB corner such gaps are few, so some new cells land up to 30 um
-from their start, and the repair below buffers the nets that this makes
-long.
+With at most one wire the first route was clean, but near the APB corner
+such gaps are so few that cells landed up to 33 um from their start, and
+buffers that were meant to stand beside their drivers landed 13 to 25 um
+away. With two, a few cells still meet a fault, and each later round moves
+the new cells within half a micron of a fault to another gap and closes
+their old one to them.
+
+Where an existing net's new loads start more than 12 um from its driver, a
+new ``BUFx4`` beside the driver takes them before anything is legalized,
+so these buffers get the gaps nearest the start cells that they serve.
 
 Each existing net that gains a pin is listed in the stage's reports with
 its driver and its added pins, and after routing with its worst slew at SS.
-The new cells and
-every net that reaches one are then repaired for slew, capacitance and
-fanout with every start cell and every other net held (``dont_touch``), so
-the repair sizes new gates and puts buffers at the drivers of new
-connections, and nowhere else.
+Sizes and buffers are
+set from the routed and extracted layout, not from estimates. A first try
+repaired the new connections after placement with the timer's own repair,
+which on the APB reset's bypass net put the three existing loads behind a
+new buffer, so that a net of release 1.1 that the change never touched
+rose to 208 ps at SS. The stage therefore routes the change, extracts it,
+and mends each net over 180 ps at SS at its driver, in three rounds, each
+routed and checked again. A new gate is sized up. A start cell, whose size
+is frozen, or a flop gets a new ``BUFx4`` beside it that takes the new
+loads alone, so its existing loads keep their wire. Where a start cell is
+slow only because its input slowed, the input's net sheds its new loads in
+the same way. The same rounds put a hold buffer in front of each pin under
++8.5 ps of hold at FF in either mode, a new scan link included.
 
 Clock and scan
 --------------

@@ -2,11 +2,12 @@
 #   in the environment: STAGE_INPUT (release 1.1 .odb), SDC (one mode's),
 #   STAGE_OUTPUT, ECO_PATCH (from scripts/eco_cones.py), SCAN_RECORD
 
+# The constraints propagate the clocks once the tree is built
+set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/scan_record.tcl
 set out_dir $::env(STAGE_OUTPUT)
-set ::clock_tree_built 1
 file mkdir $out_dir/reports
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -60,10 +61,13 @@ proc eco_net {reference} {
         # A data input joins the net after its port buffers, a hold buffer
         # and an input buffer on some ports, like its other loads. Clock
         # ports stay as they are.
-        while {[llength [$net getITerms]] == 1} {
-            set inst [[lindex [$net getITerms] 0] getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} break
-            set net [[$inst findITerm Y] getNet]
+        while {1} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+            }
+            if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} break
+            set net [[[lindex $loads 0] findITerm Y] getNet]
         }
         return $net
     }
@@ -260,6 +264,51 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Buffers at the drivers of existing nets
+# A start cell keeps its size, so where the new loads on its net lie more
+# than 12 um from it, a new buffer beside it takes them and drives the new
+# wire, and the existing loads keep theirs.
+set new_set [dict create]
+foreach inst $new_cells { dict set new_set $inst 1 }
+set taps {}
+set tap_file [open $out_dir/reports/driver_buffers.rpt w]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![dict exists $net_pins [$net getName]]} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[dict exists $new_set [$iterm getInst]]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "NULL" || ![llength $loads] || [dict exists $new_set [$driver getInst]]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set farthest 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] lx ly
+        set farthest [expr {max($farthest, abs($lx - $dx) + abs($ly - $dy))}]
+    }
+    if {$farthest <= 12 * $dbu} continue
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco13_tap_[llength $taps]]
+    set driven [odb::dbNet_create $block eco13_tap_net_[llength $taps]]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $driven
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    lappend taps $buffer
+    lappend new_cells $buffer
+    puts $tap_file [format "%s: %s beside %s, %d new loads up to %.1f um away" [$net getName] [$buffer getName] \
+        [[$driver getInst] getName] [llength $loads] [expr {double($farthest) / $dbu}]]
+}
+close $tap_file
+puts "ECO: [llength $taps] buffers at the drivers of existing nets"
+
 # Legalization
 # New cells take only row gaps with room for their pins under the M2 wires
 # that are held: other cells gaps with at most one M2 wire above them,
@@ -292,7 +341,17 @@ proc legalize_new_cells {} {
         lappend new_insts $inst
         if {[string match SDF* [[$inst getMaster] getName]]} { lappend new_flop_insts $inst }
     }
-    place_in_gaps $gate_blocked $new_insts
+    # Buffers at the drivers first, so that they take the gaps nearest to
+    # the start cells that they serve
+    set tap_insts {}
+    set other_insts {}
+    foreach inst $new_insts {
+        if {[string match eco13_tap_* [$inst getName]]} { lappend tap_insts $inst } else { lappend other_insts $inst }
+    }
+    place_in_gaps $gate_blocked $tap_insts
+    foreach inst $tap_insts { $inst setPlacementStatus LOCKED }
+    foreach inst $other_insts { $inst setPlacementStatus PLACED }
+    place_in_gaps $gate_blocked $other_insts
     foreach inst $new_insts { $inst setPlacementStatus PLACED }
     place_in_gaps $flop_blocked $new_flop_insts
     foreach inst $new_insts { $inst setPlacementStatus PLACED }
@@ -505,39 +564,14 @@ foreach inst $island_cells {
 puts [format "ECO: island spare_apb, %d cells between (%.1f, %.1f) and (%.1f, %.1f) um" [llength $island_cells] \
     [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 
-# Repair of the new connections
-# Every start cell and every net that reaches no new cell is held, so the
-# repair sizes new gates and buffers new connections at their drivers.
-estimate_parasitics -placement
+# New cells
+# Sizes and buffers come later, at the drivers, from the slew of the routed
+# nets (flow/eco_cells_repair.tcl). A repair here, on estimated wires, would
+# also put existing loads behind new buffers.
 set new_names [dict create]
 foreach inst [$block getInsts] {
     if {![dict exists $start [$inst getName]]} { dict set new_names [$inst getName] 1 }
 }
-set kept_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch]} continue
-    set reaches_new 0
-    foreach iterm [$net getITerms] {
-        if {[dict exists $new_names [[$iterm getInst] getName]]} { set reaches_new 1; break }
-    }
-    if {!$reaches_new || [$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 1
-        lappend kept_nets $net
-    }
-}
-set kept_cells {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend kept_cells $inst
-    }
-}
-report_check_types -max_slew -max_capacitance -max_fanout -corner ss -violators -digits 1 > $out_dir/reports/placed_electrical.rpt
-repair_design
-legalize_new_cells
-foreach net $kept_nets { $net setDoNotTouch 0 }
-foreach inst $kept_cells { $inst setDoNotTouch 0 }
-report_check_types -max_slew -max_capacitance -max_fanout -corner ss -violators -digits 1 >> $out_dir/reports/placed_electrical.rpt
 
 # Existing nets that gain pins
 set gained [open $out_dir/reports/gained_loads.rpt w]

@@ -1,13 +1,15 @@
 # Base-layer ECO of dwb: checks and reports of the spliced layout
 #   in the environment: STAGE_INPUT (.odb of the spliced DEF), SDC (the
 #   functional mode's), SHIFT_SDC, STAGE_OUTPUT, ECO_PATCH, ROUTE_CHECKS,
-#   GAINED (the first round's list of existing nets that gained pins)
+#   GAINED (the first round's list of existing nets that gained pins),
+#   NEXT_ROUND (set where a repair round follows)
 
+# The constraints propagate the clocks once the tree is built
+set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/scan_record.tcl
 set out_dir $::env(STAGE_OUTPUT)
-set ::clock_tree_built 1
 set block [ord::get_db_block]
 
 # Placement and wiring
@@ -15,7 +17,9 @@ set block [ord::get_db_block]
 check_placement
 source $::env(ROUTE_CHECKS)
 puts "ECO finish: $wiring_faults wiring faults, $drc_count routing rule violations"
-if {$wiring_faults > 0 || $drc_count > 0} {
+# Before the last round, the repair moves the new cells at the faults
+set last_round [expr {![info exists ::env(NEXT_ROUND)]}]
+if {$last_round && ($wiring_faults > 0 || $drc_count > 0)} {
     error "ECO finish: the spliced layout has $wiring_faults wiring faults and $drc_count rule violations"
 }
 

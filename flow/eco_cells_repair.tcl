@@ -1,7 +1,8 @@
 # Base-layer ECO of dwb: repair of the new connections on the routed layout
 #   in the environment: STAGE_INPUT (.odb of the last route), SPEF (its
 #   extraction), SDC, STAGE_OUTPUT, NEW_CELLS (cells that the ECO added),
-#   HOLD_PINS (pins under +8.5 ps of hold at FF in either mode), ECO_SITES
+#   HOLD_PINS (pins under +8.5 ps of hold at FF in either mode), FAULTS
+#   (the last route's rule check), ECO_SITES
 #
 # The last route shows the slew and hold that estimates missed. Each net
 # over the slew bound is mended at its driver: a new gate is sized up, and
@@ -10,9 +11,10 @@
 # buffer beside it. Only new cells change, and only the nets that gain or
 # lose a pin are routed again.
 
+# The constraints propagate the clocks once the tree is built
+set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 set out_dir $::env(STAGE_OUTPUT)
-set ::clock_tree_built 1
 file mkdir $out_dir/reports
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -64,6 +66,31 @@ foreach net [$block getNets] {
     if {$worst > $bound} { lappend plan [list $net $driver $driver_new $new_loads $worst] }
 }
 
+# A start cell with no new load can still be slow from its input: there
+# the input's net, if it has new loads, sheds them
+set planned [dict create]
+foreach entry $plan { dict set planned [lindex $entry 0] 1 }
+foreach entry $plan {
+    lassign $entry net driver driver_new new_loads worst
+    if {$driver_new || [llength $new_loads]} continue
+    foreach iterm [[$driver getInst] getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isOutputSignal] || $input eq "NULL" || [$input isSpecial] || [dict exists $planned $input]} continue
+        set upstream NULL
+        set upstream_loads {}
+        foreach other [$input getITerms] {
+            if {[$other isOutputSignal]} {
+                set upstream $other
+            } elseif {[dict exists $new_names [[$other getInst] getName]]} {
+                lappend upstream_loads $other
+            }
+        }
+        if {$upstream eq "NULL" || ![llength $upstream_loads] || [dict exists $new_names [[$upstream getInst] getName]]} continue
+        lappend plan [list $input $upstream 0 $upstream_loads $worst]
+        dict set planned $input 1
+    }
+}
+
 # Larger drive of the same function, or none
 proc larger_master {master_name} {
     global db
@@ -83,6 +110,14 @@ proc larger_master {master_name} {
     return $best
 }
 
+# Names not yet taken, since each round adds its own cells
+proc fresh {kind base} {
+    global block
+    set number 0
+    while {[$block find$kind $base$number] ne "NULL"} { incr number }
+    return $base$number
+}
+
 set report [open $out_dir/reports/repair.rpt w]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set index 0
@@ -91,6 +126,10 @@ foreach entry $plan {
     lassign $entry net driver driver_new new_loads worst
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {!$driver_new && ![llength $new_loads]} {
+        puts $report [format "%-32s %6.1f ps: no new load; its input sheds them" [$net getName] $worst]
+        continue
+    }
     set larger [expr {$driver_new && ![string match SDF* $master] ? [larger_master $master] : ""}]
     if {$larger ne ""} {
         $inst swapMaster [$db findMaster $larger]
@@ -107,8 +146,8 @@ foreach entry $plan {
             if {![$iterm isOutputSignal]} { lappend loads $iterm }
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master eco13_drive_$index]
-    set driven [odb::dbNet_create $block eco13_drive_net_$index]
+    set buffer [odb::dbInst_create $block $buffer_master [fresh Inst eco13_drive_]]
+    set driven [odb::dbNet_create $block [fresh Net eco13_drive_net_]]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $driven
@@ -136,8 +175,8 @@ foreach line [lsort -unique [split [string trim [read $file]] \n]] {
     set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] eq ""} continue
     set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $hold_master eco13_hold_r$index]
-    set delayed [odb::dbNet_create $block eco13_hold_net_r$index]
+    set buffer [odb::dbInst_create $block $hold_master [fresh Inst eco13_hold_]]
+    set delayed [odb::dbNet_create $block [fresh Net eco13_hold_net_]]
     $iterm disconnect
     $iterm connect $delayed
     [$buffer findITerm A] connect $net
@@ -149,12 +188,42 @@ foreach line [lsort -unique [split [string trim [read $file]] \n]] {
     incr hold_count
 }
 close $file
-close $report
 puts "ECO repair: [llength $plan] nets over $bound ps, $hold_count pins under 8.5 ps of hold, [expr {$index - $hold_count}] drive and $hold_count hold buffers added"
 
-# Legalization in the gaps that repair buffers may take, those with at
-# most two M2 wires above them. The fill is taken out first and put back
-# after.
+# New cells at routing faults
+# Where the router left a fault among the held wires, the new cells within
+# half a micron of it move to other gaps, and their own are closed to them.
+set crowded {}
+set closed {}
+set faults ""
+if {[file exists $::env(FAULTS)]} {
+    set file [open $::env(FAULTS)]
+    set faults [read $file]
+    close $file
+}
+set new_insts {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} { lappend new_insts $inst }
+}
+foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $faults] {
+    set reach [expr {round(0.5 * [$block getDefUnits])}]
+    set box [list [expr {round($x0 * [$block getDefUnits]) - $reach}] [expr {round($y0 * [$block getDefUnits]) - $reach}] \
+        [expr {round($x1 * [$block getDefUnits]) + $reach}] [expr {round($y1 * [$block getDefUnits]) + $reach}]]
+    foreach inst $new_insts {
+        if {$inst in $crowded} continue
+        set cell [$inst getBBox]
+        if {[$cell xMin] > [lindex $box 2] || [$cell xMax] < [lindex $box 0] ||
+            [$cell yMin] > [lindex $box 3] || [$cell yMax] < [lindex $box 1]} continue
+        lappend crowded $inst
+        lappend closed [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        puts $report [format "%-32s at a routing fault: moves to another gap" [$inst getName]]
+    }
+}
+close $report
+puts "ECO repair: [llength $crowded] new cells at routing faults move"
+
+# Legalization in the gaps that new cells may take, as in the first round.
+# The fill is taken out first and put back after.
 remove_fillers
 source $::env(ECO_SITES)
 set added {}
@@ -162,10 +231,10 @@ foreach inst [$block getInsts] {
     if {![dict exists $start [$inst getName]]} { lappend added $inst }
 }
 set blockages {}
-foreach box $buffer_blocked { lappend blockages [odb::dbBlockage_create $block {*}$box] }
+foreach box [concat $gate_blocked $closed] { lappend blockages [odb::dbBlockage_create $block {*}$box] }
 # A new gate that was sized up may move, since it is wider now
 foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]] && $inst ni $resized} { $inst setPlacementStatus LOCKED }
+    if {[dict exists $start [$inst getName]] && $inst ni $resized && $inst ni $crowded} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
 foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
@@ -173,7 +242,7 @@ set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start $name]} continue
-    if {[lrange [dict get $start $name] 0 1] ne [$inst getLocation] && $inst ni $resized} { incr moved }
+    if {[lrange [dict get $start $name] 0 1] ne [$inst getLocation] && $inst ni $resized && $inst ni $crowded} { incr moved }
     $inst setPlacementStatus [dict get $start_status $name]
 }
 if {$moved} { error "ECO repair: $moved cells moved in legalization" }
@@ -194,7 +263,7 @@ foreach net [$block getNets] {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[dict exists $start [$inst getName]] && [lindex [dict get $start [$inst getName]] 2] ne [[$inst getMaster] getName]} {
+        if {[dict exists $start [$inst getName]] && [dict get $start [$inst getName]] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
             dict set changed $name $net
             break
         }

@@ -75,14 +75,13 @@ dict for {name net} $changed {
 puts "ECO route: $fixed_nets nets fixed with $fixed_shapes shapes, [dict size $changed] nets to route, $spaced of them with double spacing on M4 and above"
 
 # Route
-# Global routing holds back most of M2 and M3, as for release 1.2, so the
-# longer new wires run on M4 and above and the lower layers serve the pins.
+# With most of M2 and M3 held back, as for release 1.2's long links, a net
+# of ten local loads that lost two came back as a detour at 260 ps, so the
+# flow's own adjustments stand here.
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_global_routing_layer_adjustment M2 0.9
-set_global_routing_layer_adjustment M3 0.9
 if {[dict size $changed]} {
     global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose
     detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \

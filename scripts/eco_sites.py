@@ -18,7 +18,6 @@ def main():
     parser.add_argument("--row-height", type=float, default=0.27)
     parser.add_argument("--margin", type=float, default=0.1, help="um beyond each end of a gap in which a wire counts")
     parser.add_argument("--gate-tracks", type=int, default=1, help="most M2 wires above a gap that other cells take")
-    parser.add_argument("--buffer-tracks", type=int, default=2, help="most M2 wires above a gap that a repair buffer takes")
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
 
@@ -68,7 +67,7 @@ def main():
     wire_rows = sorted(wires)
 
     # Gaps: runs of abutting fill cells in a row
-    blocked = {0: [], 1: [], 2: []}
+    blocked = {0: [], 1: []}
     counts = defaultdict(int)
     for y, spans in fills.items():
         if not y0 <= y < y1:
@@ -96,19 +95,17 @@ def main():
                 blocked[0].append((start, y, end, y + height))
             if len(tracks) > args.gate_tracks:
                 blocked[1].append((start, y, end, y + height))
-            if len(tracks) > args.buffer_tracks:
-                blocked[2].append((start, y, end, y + height))
 
     with open(args.tcl, "w") as out:
         out.write(f"# Gaps in the window {args.window} um closed to new cells, from {args.def_file}\n")
-        for name, boxes in (("flop_blocked", blocked[0]), ("gate_blocked", blocked[1]), ("buffer_blocked", blocked[2])):
+        for name, boxes in (("flop_blocked", blocked[0]), ("gate_blocked", blocked[1])):
             out.write(f"set {name} {{\n")
             for box in boxes:
                 out.write("    {" + " ".join(str(value) for value in box) + "}\n")
             out.write("}\n")
     print(f"eco_sites: gaps with no M2 wire {counts[0]}, with 1 to {args.gate_tracks} {sum(counts[n] for n in range(1, args.gate_tracks + 1))}, "
           f"with more {counts[args.gate_tracks + 1]}; "
-          f"{len(blocked[0])} closed to flops, {len(blocked[1])} to other cells, {len(blocked[2])} to repair buffers")
+          f"{len(blocked[0])} closed to flops, {len(blocked[1])} to other cells")
 
 
 if __name__ == "__main__":

@@ -148,9 +148,10 @@ def main():
         if not cells:
             where[words[1]] = island
             continue
-        anchors = [places[inst] for name in words[3:] if name in fixed
-                   for inst, _ in nets[fixed[name][1]] if inst in places]
-        anchors += [register_place(places, word[7:]) for word in words if word.startswith("beside=")]
+        # A flop connects mostly to the map's gates, so it stays near the
+        # island's middle
+        anchors = [] if kind == "flop" else [places[inst] for name in words[3:] if name in fixed
+                                              for inst, _ in nets[fixed[name][1]] if inst in places]
         target = (sum(a[0] for a in anchors) / len(anchors), sum(a[1] for a in anchors) / len(anchors)) \
             if anchors else island
         if not free[kind]:
