@@ -47,3 +47,19 @@ dwb_1_2,setup_slack_ns,0.020514
 dwb_1_2,synth_cells,82294
 dwb_1_2,timed_endpoints,109434
 dwb_1_2,wire_length_um,733103
+dwb_1_3,bench_acc_back_to_back,7040
+dwb_1_3,bench_dw_tile_cycles,4356
+dwb_1_3,bench_dx_tile_cycles,4133
+dwb_1_3,cell_area_um2,17747.8
+dwb_1_3,core_area_um2,34989.7
+dwb_1_3,die_area_um2,35819
+dwb_1_3,excepted_endpoints,2844
+dwb_1_3,exceptions,16
+dwb_1_3,hold_slack_ns,0.006816
+dwb_1_3,max_delays_ns,10.909
+dwb_1_3,period_ns,0.909
+dwb_1_3,power_mw,102.714
+dwb_1_3,setup_slack_ns,0.020349
+dwb_1_3,synth_cells,82258
+dwb_1_3,timed_endpoints,109434
+dwb_1_3,wire_length_um,733652
