@@ -14,12 +14,12 @@ gate map, and the first run of the ECO stage. Rows 43 and 44 are own checks
 that failed in release 1.2's first release run. Rows 45 to 52 come from a
 review of release 1.3's ECO plan (commit ``09b4706``), made on the plan,
 release 1.1's layout and sign-off reports and a trial patch, before the
-first run of the ``eco-1.3`` stage. Rows 53 to 55 were found while release
+first run of the ``eco-1.3`` stage. Rows 53 to 57 were found while release
 1.3 was built. The design described in Leven-DWB specification carries
 every fix. The status column gives the state after the whole sign-off run
 on route-6 for rows 1 to 17, after release 1.1's release run for rows 18 to
 28, after release 1.2's release run for rows 29 to 44, and after release
-1.3's release run for rows 45 to 55 (see the run table): a run named there
+1.3's release run for rows 45 to 57 (see the run table): a run named there
 passed, and an open row says what is left.
 
 .. list-table::
@@ -482,7 +482,7 @@ passed, and an open row says what is left.
        neighbour nearest to its legal place.
      - stage reports ``new_clocks.rpt`` and ``new_scan.rpt``; sign-off
        electrical
-     - open
+     - passes in the first release run (``0dbf903``): electrical 19 of 19
    * - 46
      - The island check measured only the new branch of a net that exists
        already. The inverted stall bit 28 spans 36.9 um whole at (36, 8)
@@ -492,7 +492,7 @@ passed, and an open row says what is left.
        its kind in the placed island, and the island moves to (42, 8) um
        (31.5 um longest on paper).
      - ``make island-fit-1.3`` on the placed island
-     - open
+     - passes on the working build: 35.1 um longest
    * - 47
      - The trial patch hung three new inverters (4.7 fF) on the APB
        reset's bypass net, which a start cell drives 90 um and which has
@@ -502,7 +502,7 @@ passed, and an open row says what is left.
        reports the worst slew of every existing net that gains a pin.
        Release 1.3's own patch has one inverter and one buffer there.
      - stage report ``gained_slew_ss.rpt``; sign-off electrical
-     - open
+     - passes in the first release run: electrical 19 of 19
    * - 48
      - ``apb_psel`` and ``apb_pwdata[2:0]`` pass a hold buffer and then an
        input buffer, and the patch joined the net between the two, so the
@@ -512,7 +512,7 @@ passed, and an open row says what is left.
        end.
      - stage report ``gained_loads.rpt`` (new loads on the input
        buffers' nets); sign-off slack and port budgets
-     - open
+     - done: the new loads of ``apb_pwdata[2:0]`` and ``apb_psel`` sit after the input buffers
    * - 49
      - The spare check counted an island's cells by name alone, so four
        ``BUFx2`` passed for two ``BUFx2`` and two ``BUFx4``, and every tie
@@ -521,7 +521,7 @@ passed, and an open row says what is left.
      - An island off the grid is given master by master, with its own tie
        limit (16).
      - spare check; it fails on a wrong master and on a tie limit of 15
-     - open
+     - done
    * - 50
      - The scan links into ``collect_cycles[12]`` and ``[13]``, at +7.0
        and +7.1 ps of hold at FF, sit 4 to 5 um from the new hold buffer,
@@ -530,13 +530,13 @@ passed, and an open row says what is left.
      - Both links get a hold buffer too, and the stage reports every path
        within 0.5 ps of +6.8 ps at FF.
      - stage report ``hold_near_ff.rpt``; sign-off goal ``hold_slack_ns``
-     - open
+     - passes in the first release run: +6.82 ps
    * - 51
      - The interface still gave ``ID`` as 0x44570304.
      - documentation
      - The ``ID`` row gives 0x44570404 and says which versions have bit 2.
      - bench ID checks (0x44570404)
-     - open
+     - passes in the first release run: bench 16 of 16
    * - 52
      - The plan put every APB register under 8 um north; three lie up to
        19 um north.
@@ -552,7 +552,7 @@ passed, and an open row says what is left.
      - New cells take only gaps with at most two M2 wires above them, and
        flops only gaps with none (``scripts/eco_sites.py``).
      - stage route check (opens and rule faults), sign-off routing and DRC
-     - open
+     - passes in the first release run: routing and lvs (drc not reached)
    * - 54
      - With a random start, the reset run stopped on RTL assertions at
        0.454 or 1.363 ns for 8 of 12 seeds. The synchronized reset read
@@ -566,11 +566,31 @@ passed, and an open row says what is left.
        them on for the rest of the run. It reads only ports.
      - reset run on seeds 1 to 12 (12 pass); a forced bank conflict at
        300 ns and a forced result fault at 40 ns each stop the run
-     - open
+     - done
    * - 55
      - The first version of that bench read the synchronized resets inside
        the design, which sign-off's design check refuses.
      - testbench
      - The bench waits on the reset inputs and clocks alone.
      - sign-off design check
-     - open
+     - passes in the first release run: design 14 of 14
+   * - 56
+     - The repair rounds read a database back from a DEF, which has lost
+       the supply rules, so the fill and buffers that they placed had
+       their supply pins on no net (400,670 pins), which sign-off's grid
+       check failed.
+     - layout
+     - The repair gives the supply rules again before it joins new cells
+       to the rails, and the stage stops if any supply pin is on no net.
+     - stage check; sign-off grid
+     - fixed; sign-off grid passes on the working build with the fix
+   * - 57
+     - New wires at single spacing on M2 and M3 beside a clock leaf of the
+       status payload raised its capacitance from 13.7 to 15.9 fF, and 28
+       clock pins rose over the 60 ps slew limit at TT (62.7 ps).
+     - layout
+     - Double spacing from M2 up brought the leaf to 60.8 ps (19 pins)
+       but put 23 data pins over 200 ps at SS, so the release keeps
+       double spacing on M4 and above; a fix on M2 and M3 alone is open.
+     - sign-off clocks
+     - open: 62.7 ps, 28 pins over

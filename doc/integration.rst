@@ -620,9 +620,14 @@ six tie-low cells that hold every input at 0, each with at most 16 loads.
 As in the other islands, the outputs are open and the flops are on no clock
 tree and no scan chain. Its logic cells lie between the APB registers and
 the stall bits of the report register. No row gap in the APB corner is as
-wide as a scan flop under the held wiring, so its flops stand farther off
-(section Release 1.3 of the specification). A paper check of release 1.2's
-change against it is in ``runs/eco_1_3.rst``.
+wide as a scan flop under the held wiring, so its flops stand 14 to 38 um
+from its middle (Leven-DWB specification, section Release 1.3 by
+base-layer ECO). A paper check of release 1.2's change against it is in
+``runs/eco_1_3.rst``.
+
+Release 1.3 is not signed off. Its layout misses the 60 ps clock slew
+limit at TT on 28 pins of one clock leaf in the APB corner (62.7 ps), and
+its hand-off views are those of a layout under work, not of a release.
 
 What is signed off and what rests on estimates
 ==============================================

@@ -1539,7 +1539,13 @@ in that copy, and its router then spent its rounds on some 92,000 overlaps
 of those shapes with their neighbours. Here the changed signal nets take
 double spacing on M4 and above instead, and the rerouted clock leaf has the
 tree's own double-spacing rule, so every clock wire keeps its free track
-there as before. Signals stay on M2 to M7, off the
+there as before. On M2 and M3 the changed nets keep single spacing, and
+beside a clock leaf of the status payload in the APB corner that raised the
+leaf's capacitance by 16% and put 28 clock pins over the 60 ps slew limit
+at TT, where release 1.1 had 59.0 ps. Double spacing on M2 and M3 too
+brought the leaf to 60.8 ps but lengthened the new nets, and 23 pins rose
+over the 200 ps data slew limit at SS. This is open (Release 1.3 result
+below). Signals stay on M2 to M7, off the
 reserved M7 bands, and the supply layers V7, M8, V8 and M9 do not change;
 the stage compares the GDS with release 1.1's layer by layer and stops if
 any of those four differs.
@@ -1586,3 +1592,18 @@ Targets
 |                           | release  |                                             |
 |                           | 1.1      |                                             |
 +---------------------------+----------+---------------------------------------------+
+
+Release 1.3 result
+------------------
+
+The ECO meets its own targets: 164 cells added, 11 removed, none moved or
+resized, 218 nets rerouted, hold at FF +6.82 ps, V7 to M9 unchanged, and
+setup, hold and data slew met in both modes at every corner. It does not
+yet meet the 60 ps limit on clock slew at TT, which release 1.1 met by 1 ps:
+new signal wires on M2 and M3 beside one clock leaf in the APB corner add
+coupling, and 28 of its clock pins reach 62.7 ps (``runs/eco_1_3.rst``). Two
+ways of keeping new wires off the clock tracks were tried, and neither
+meets both limits. The next step is to keep the new wires off the tracks
+beside clock wires on M2 and M3 alone, for example with blockages along
+the clock leaves in the scratch copy, or to give that leaf's own sinks a
+stronger driver, which would change a start cell.

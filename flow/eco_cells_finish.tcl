@@ -23,6 +23,15 @@ if {$last_round && ($wiring_faults > 0 || $drc_count > 0)} {
     error "ECO finish: the spliced layout has $wiring_faults wiring faults and $drc_count rule violations"
 }
 
+# Every cell on the rails
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+    }
+}
+if {$floating} { error "ECO finish: $floating supply pins on no net" }
+
 # The DEF does not carry dont_touch, which keeps repair off the spare cells
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }

@@ -247,6 +247,10 @@ foreach inst [$block getInsts] {
 }
 if {$moved} { error "ECO repair: $moved cells moved in legalization" }
 
+# A database read from a DEF has lost the supply rules, so they are given
+# again before the new fill and buffers are joined to the rails
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -59,12 +59,14 @@ foreach net [$block getNets] {
 }
 
 # Clock wires kept clear
-# Release 1.2 widened every fixed clock wire by a track for this, and the
-# router then spent its rounds on some 92,000 overlaps of those shapes with
-# their neighbours; in this denser change it left real faults on M2
-# beside them. Here the changed signal nets take double spacing on M4 and
-# above instead, which keeps the same free track beside every clock wire
-# there. A changed clock net has the tree's own rule already.
+# Release 1.2 widened every fixed clock wire on M4 and above by a track for
+# this, and the router then spent its rounds on some 92,000 overlaps of
+# those shapes with their neighbours; in this denser change it left real
+# faults on M2 beside them. Here the changed signal nets take double
+# spacing on M4 and above instead, which keeps the same free track beside
+# every clock wire there. Double spacing on M2 and M3 as well lengthened
+# the new nets in the APB corner, and 23 pins rose to 254 ps at SS. A
+# changed clock net has the tree's own rule already.
 create_ndr -name ECO_CLEAR -spacing {M1:M3 *1 M4:M9 *2}
 set spaced 0
 dict for {name net} $changed {

@@ -9,7 +9,8 @@ plan was then reviewed (rows 45 to 52 of ``doc/design_review.rst``). The
 figures below come from the stage's reports (flow timing, in the
 functional and the shift mode with sign-off's own constraints) and from a
 sign-off run of the checks frozen, electrical, slack, placement and
-routing on the working build of ``20294a9``.
+routing on the working build of ``20294a9`` and from the first release run
+of ``0dbf903`` (same DEF).
 
 The patch
 ---------
@@ -41,8 +42,9 @@ um of the cell's height), so wherever a held M2 wire ran above a gap, a new
 flop shorted with it, and the other faults were pins that the router could
 not reach past held wires. Release 1.2's way of keeping clock wires clear,
 by widening each one in the scratch copy, also left some 92,000 overlaps
-that took the router's rounds; the changed signal nets now take double
-spacing on M4 and above instead, which gives the same free track.
+that took the router's rounds; the changed signal nets took double
+spacing on M4 and above instead, which gives the same free track there
+(and from M2 up since the first release run, below).
 ``scripts/eco_sites.py`` then closed every gap with more than one M2 wire
 above it to new cells, and every gap with any to flops. That route was
 clean, but the APB corner has few such gaps, so cells landed up to 33 um
@@ -84,6 +86,34 @@ The hold pin of round 2 is the new scan link into
 ``u_apb_regs.last_stalls[18]``, which the drive buffer on
 ``irq_status[2]``'s output had brought to +3.9 ps at FF in shift mode.
 
+First release run: supplies and clock slew
+------------------------------------------
+
+The first release run from a clean checkout (``0dbf903``) built the same
+DEFs as the working build, byte for byte, and sign-off failed two checks::
+
+  FAIL  grid    fail pins: 400670 supply pins are on no net of their kind ... FILLER_0_1001/VDD ...
+  FAIL  clocks  fail slew/func/TT: 62.666 ps (at most 60), u_cmd_cdc.u_core.status_stalls[9]$_DFF_P_/CLK; 28 of 26417 pins over
+
+The repair rounds read their database back from a DEF, which keeps no
+supply rules, so ``global_connect`` joined none of the fill and buffers
+that they placed. The repair now gives the two rules again, and the
+stage's last session stops if any supply pin is on no net.
+
+The 28 clock pins hang on ``eco11_clock_net_5``, a leaf of the status
+payload that runs through the APB corner. Its extracted capacitance rose
+from 13.67 to 15.93 fF: new nets ran beside it on M2 and M3 for up to
+3.8 um each (``eco13__030619_``, ``eco13__030612_``, ``_000112_`` and
+others), where the changed nets then kept single spacing. Release 1.1 had
+59.0 ps there, 1 ps under the limit. A second build gave the changed signal nets double
+spacing from M2 up. The leaf then reached 60.8 ps (19 pins over), but the
+new nets ran longer through the crowded corner and 23 data pins rose over
+200 ps at SS (worst 253.6 ps at ``_087296_/A``); setup was +20.8 ps and
+hold +6.82 ps. The landed stage keeps double spacing on M4 and above, with
+the clock slew miss of the first release run open and listed in
+``signoff/pending``. With the supply fix, a sign-off run of the grid and
+frozen checks on the working build passed both.
+
 Result
 ------
 
@@ -100,6 +130,9 @@ Result
 | hold at FF, sign-off        | +3.4 ps             | +6.82 ps            |
 +-----------------------------+---------------------+---------------------+
 | slew at SS, sign-off        | passes              | passes (19 of 19)   |
++-----------------------------+---------------------+---------------------+
+| clock slew at TT, sign-off  | 59.0 ps (passes)    | 62.7 ps, 28 pins    |
+|                             |                     | over 60 ps (open)   |
 +-----------------------------+---------------------+---------------------+
 
 +---------------------------+---------+---------------------------------------------+

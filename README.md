@@ -9,16 +9,96 @@ banks, which a drain job streams out. It is one flat block, `dwb`, in ASAP7 at
 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with four lanes, about 81,700 synthesized
 cells and 15 SRAM macros, and it is placed four times at the NPU top.
 
-![dwb after routing, release 1.2](doc/images/dwb_1_2.png)
+![dwb after routing, release 1.3](doc/images/dwb_1_3.png)
 
-*Routed layout of release 1.2 (`make readme-picture-1.2`, layout of
-`25dd615`): the eight line-buffer banks (blue) and the kernel bank (purple)
+*Routed layout of release 1.3 (`make readme-picture-1.3`, layout of
+`20294a9`): the eight line-buffer banks (blue) and the kernel bank (purple)
 stand in three columns at the west, the four accumulator banks (green) two
 by two east of the lanes, and the two result banks (red) by the east edge.
 The orange bands are the 19 bands of M7 tracks reserved for the NPU top.
-The black frames are the 15 islands of spare cells; a red mark is a spare
-cell that release 1.2 wired, a dark one a spare still tied. The signal
-routing is pale grey, and the supply grid is not drawn.*
+Small blue squares are the cells that release 1.3 added, teal squares the
+cells of the new spare island `spare_apb` in its teal frame, and dark
+squares in black frames release 1.1's 15 spare islands, untouched. The
+signal routing is pale grey, and the supply grid is not drawn.*
+
+## Release 1.3
+
+Release 1.3 makes release 1.2's change again, bit 2 of `IRQ_STATUS` and
+`IRQ_ENABLE` (long stall), with new cells on release 1.1's routed
+database, and reads version 0x04 in `ID`. Release 1.2's wiring on spare
+cells missed the slew limit, so this is the base-layer change that follows
+a metal fix that failed. Releases 1.0, 1.1 and 1.2 are unchanged, and `make
+signoff`, `make signoff-1.1` and `make signoff-1.2` still build and judge
+them. The RTL and testbench patches are in [eco/](eco), on top of release
+1.2's. The stage `eco-1.3` ([flow/eco_cells.tcl](flow/eco_cells.tcl) and the
+scripts beside it) copies the changed cones from the patched netlist into
+the database, places the new cells only in row gaps whose held M2 wiring
+leaves room for their pins ([scripts/eco_sites.py](scripts/eco_sites.py)),
+puts buffers at the drivers of far new loads and in front of the scan links
+near the hold bar, adds a spare island `spare_apb` in the APB corner, routes
+only the nets that gain or lose a pin with every other net held, and then
+runs three repair rounds on the routed and extracted layout. Its
+configuration is [signoff/dwb_1_3.toml](signoff/dwb_1_3.toml): the same
+locked limits, a frozen table that keeps release 1.1's ports, pins, outline,
+placement and the layers V7, M8, V8 and M9, with the 11 removed gates
+listed, and the targets committed before the stage's first run (`09b4706`,
+Leven-DWB specification, section Release 1.3 by base-layer ECO). The plan
+was reviewed before that run (rows 45 to 52 of
+[doc/design_review.rst](doc/design_review.rst), rows 53 to 57 for what the
+build found), and the ECO is recorded in [runs/eco_1_3.rst](runs/eco_1_3.rst).
+
+Release 1.3 is **not signed off**. Its first release run, `make
+signoff-1.3 SIGNOFF_ARGS=--release` from a clean checkout of `0dbf903`
+with an empty build folder, built releases 1.0 and 1.1 and the `eco-1.3`
+stage (all three DEFs the same byte for byte as the working build's) and
+the views, and sign-off then failed two checks before the run was stopped:
+`grid`, since the repair rounds had left their fill and buffers with no
+supply connection (fixed since, and the grid check passes on the working
+build of the fix), and `clocks`, with 28 clock pins over the 60 ps clock
+slew limit at TT, worst 62.7 ps. Those pins hang on one leaf of the status
+payload that runs through the APB corner, where release 1.1 had 59.0 ps:
+new wires beside it on M2 and M3 add 16% to its capacitance. Giving the new
+nets double spacing on M2 and M3 as well brought the leaf to 60.8 ps but
+put 23 data pins over the 200 ps slew limit at SS, so the stage keeps
+double spacing on M4 and above and the miss stands in
+[signoff/pending](signoff/pending) after two attempts. Every other check
+that the run reached passed: placement, size, structure, design, frozen,
+parasitics, electrical, corners, slack, equiv, crossings, lvs, macros,
+bench, coverage, exceptions, constrained and sdc. It did not reach drc,
+power, ir, mutants, gatesim, goals and record, and the own checks of the
+release command did not run; on the working build the layout check passed
+49 of 49, the spare and island checks passed and the views with their LEF,
+SDC and model checks were built. CI (`make check`) passed all 13 steps on
+`20294a9` in 29 minutes. Figures below come from sign-off runs of some
+checks on the working build of `20294a9`, whose DEF was the first release
+run's byte for byte, and from that release run (`0dbf903`).
+
+| target | specification | measured (`20294a9`, `0dbf903`) |
+|---|---|---|
+| ECO: cells added | at most 200 | 164 (92 of the patch, 50 of the island, 11 buffers at drivers, 7 repair buffers, 4 hold buffers) |
+| ECO: start cells removed, moved, resized | at most 80; 0; 0 | 11 (dead read-data gates, each listed); 0; 0 (frozen check 10 of 10) |
+| ECO: nets rerouted | at most 400 | 218 |
+| ECO: layers | supply grid's layers unchanged | V7, M8, V8, M9 unchanged (frozen check and the stage's GDS comparison) |
+| core clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +20.3 ps worst over modes and corners |
+| hold at FF | at least +6.8 ps | +6.82 ps (a line-buffer address input that the change does not touch; release 1.1's +3.4 ps scan link has a hold buffer) |
+| slew, capacitance, fanout | at most 200 ps, Liberty limits, 32 | met at SS, TT and FF in both modes (electrical 19 of 19) |
+| `IRQ_STATUS` and `IRQ_ENABLE` bit 2, `ID` 0x04 | Leven-DWB interface | bench 16 of 16 items with release 1.2's exact checks of bit 2 and `ID` 0x44570404; the reset run passes on Verilator seeds 1 to 12 from a random start |
+| clock slew at the registers | at most 60 ps at TT | **missed**: 62.7 ps, 28 pins over (release 1.1: 59.0 ps) |
+| equivalence | final netlist against the patched RTL | sign-off equiv passes; the own proof was not run on this netlist |
+| spare island | within about 20 um of the APB registers; release 1.2's change fits with no net over 40 um | 50 cells, middle at (41.3, 10.5) um, flops where a scan flop fits; paper check 35.1 um longest; spare check passes |
+| scan | APB chain grows by the new flops | chain 15 has 260 flops; the 34 spare flops stay off the chains |
+| power, static IR drop | workload at 909 ps; at most 3% per rail | 102.7 mW at TT (sign-off run of the working build of `20294a9`); IR drop not run |
+| hand-off views | as release 1.2 | `make views-1.3` on the working build of `20294a9`; LEF, SDC and model checks pass |
+
+Open for release 1.3: the clock slew miss above; a complete release run,
+with drc, IR drop, power, mutants, gate-level simulation and the own
+checks (equivalence proof, scan shift, reset from X) on the release
+netlist; and the island's flops, which stand 14 to 38 um from its middle
+since no closer row gap fits a scan flop under the held wiring. The ECO's
+targets (cells added, removed, moved and resized, nets rerouted, hold at
+FF, the supply layers) are met. CI now builds releases 1.1 and 1.3 and
+runs release 1.3's testbench; release 1.2's stage and testbench left CI to
+keep its time, and `make signoff-1.2` still runs them.
 
 ## Release 1.2
 
@@ -205,6 +285,10 @@ of which was seen to fail on a broken input.
 
 Open:
 
+- Release 1.3 is not signed off: 28 clock pins reach 62.7 ps at TT against
+  the 60 ps limit, and its release run is not complete (section Release
+  1.3). Release 1.2 is not signed off either (slew at SS). Releases 1.0 and
+  1.1 are signed off.
 - The IR-drop figure rests on an assumed bump map (100 um grid, 20 um pads,
   each pad reaching every M9 strap of its net under it), and the worst phase
   leaves 0.23 points to the limit. The NPU top's bump map must confirm it.
@@ -225,18 +309,19 @@ Known weaknesses, kept as listed misses:
   RTL checks.
 - The RTL assertions hold only after the first reset; the testbench asserts
   both resets from time zero.
-- With Verilator's random start state, the bench's reset run stops on RTL
-  assertions at 0 or 1 ns for 8 of 12 seeds tried; seed 1, which sign-off
-  uses, passes, and so do 5, 10 and 11. Every assertion is disabled only
-  while the synchronized reset of its domain is not 1, and that register
-  starts at a random value, so a clock edge before the synchronizer has
-  taken the reset input checks random state. In a scratch copy of the
-  bench, `$assertoff` at time zero and `$asserton` once both synchronized
-  resets are 0 let 10 of the 12 seeds pass; seeds 3 and 7 still stop at
-  time zero, where the simulator evaluates the assertion ahead of the
-  bench's first statement, and clocks declared with a start value of 0 did
-  not change that. The committed benches are those of the releases and
-  were not changed.
+- The benches of releases 1.0 to 1.2 stop on RTL assertions at 0.454 or
+  1.363 ns in the reset run for 8 of 12 Verilator seeds with a random start
+  state (seed 1, which sign-off uses, passes). Each assertion is disabled
+  only while its domain's synchronized reset is not 1, and that register
+  starts random; the simulator also runs the bench's initial blocks before
+  it settles continuous assignments, so a bench that waits for the
+  synchronized resets can read stale values at time zero. Release 1.3's
+  bench holds every assertion off until each reset input has been low at
+  three edges of its clock and then turns all of them on, and its reset run
+  passes on seeds 1 to 12; a fault forced after reset still stops it. The
+  one assertion with no disable clause, in the result buffer, is therefore
+  not checked during the first 28 ns of a run. The earlier releases'
+  benches are as released.
 - Hold at FF has only +6.8 ps in hand.
 - The gate-level scan and reset runs are zero-delay, and the reset run covers
   the idle block only.
@@ -257,16 +342,17 @@ Known weaknesses, kept as listed misses:
 
 | command | does |
 |---|---|
-| `make check` | the test command, which CI runs: model and checker unit tests; sign-off of the lock, design rules, testbench, coverage and mutants; the flow through routing and ECO; the ECO stages of releases 1.1 and 1.2 with the early sign-off of each; release 1.2's limits, design rules and testbench; the early sign-off on the placed DEF; sign-off's constraint, macro, supply, routing and slack checks on the routed block; the equivalence proof; the layout and clock-tree targets; the accumulator unit bench; the scan shift and reset-from-X runs; and the checks on broken inputs |
+| `make check` | the test command, which CI runs: model and checker unit tests; sign-off of the lock, design rules, testbench, coverage and mutants; the flow through routing and ECO; the ECO stages of releases 1.1 and 1.3 with the early sign-off of each; release 1.3's limits, design rules and testbench; the early sign-off on the placed DEF; sign-off's constraint, macro, supply, routing and slack checks on the routed block; the equivalence proof; the layout and clock-tree targets; the accumulator unit bench; the scan shift and reset-from-X runs; and the checks on broken inputs |
 | `make signoff` | rebuilds what is missing, the views among it, then the whole sign-off run and the project's own checks (`SIGNOFF_ARGS=--release` for a release, `--record` renews `runs/signoff.csv`) |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `final`, `eco` | the flow stages, each from the saved result of the one before, redone when their inputs' content changes |
 | `make signoff-1.1`, `eco-1.1`, `views-1.1` | release 1.1: the whole sign-off of `signoff/dwb_1_1.toml` with the own checks on the ECO netlist; the ECO stage from release 1.0's database; its views in `build/dwb/views-1.1/` |
 | `make signoff-1.2`, `eco-1.2-map`, `eco-1.2`, `views-1.2` | release 1.2: the views, the whole sign-off of `signoff/dwb_1_2.toml` and the own checks on the ECO netlist, every step run; the map of the change onto spare cells (`build/dwb/eco-1.2-synth/spares.rpt`); the metal-only ECO stage from release 1.1's database; its views in `build/dwb/views-1.2/` |
+| `make signoff-1.3`, `eco-1.3`, `views-1.3`, `island-fit-1.3` | release 1.3: the views, the whole sign-off of `signoff/dwb_1_3.toml` and the own checks on the ECO netlist, every step run; the base-layer ECO stage from release 1.1's database (rounds in `build/dwb/eco-1.3/first/`, `second/`, `third/`); its views in `build/dwb/views-1.3/`; the paper check of release 1.2's gate map against the new island |
 | `make views` | the hand-off views in `build/dwb/views/`: LEF, Liberty at SS, TT and FF, plain SDC of both modes, netlist, SPEF, GDS, scan chains; with the LEF, SDC and model checks (`views-selftest` runs them on broken copies) |
 | `scripts/ir_phases.sh X:Y ...` | the power and IR-drop checks at other phases of the bump grid, one output folder each |
 | `make bench`, `bench-verilator` | every testbench run in the simulator or in Verilator (`make bench-lanes2` runs a smoke test at two lanes) |
 | `make unit-accumulator`, `scan-shift`, `reset-x`, `equiv` | the project's own checks, one by one; each has a `*-selftest` on broken inputs (`gate-selftest` for the gate-level pair) |
-| `make readme-picture-1.2` | the picture above, from release 1.2's ECO stage (`make readme-picture` draws release 1.0's) |
+| `make readme-picture-1.3` | the picture above, from release 1.3's ECO stage (`readme-picture-1.2` and `readme-picture` draw releases 1.2 and 1.0) |
 
 Build output goes to `build/`, which can be a link to a cache folder.
 
@@ -282,7 +368,7 @@ picture's colours), Verilator, the ASAP7 platform of OpenROAD-flow-scripts
 | folder | holds |
 |---|---|
 | `rtl/` | the RTL of release 1.0, frozen, one module per file |
-| `eco/` | the RTL and testbench patches of releases 1.1 and 1.2 against `rtl/` and `tb/`, the patched copies' design descriptions, and release 1.2's change in spare-cell kinds |
+| `eco/` | the RTL and testbench patches of releases 1.1, 1.2 and 1.3 against `rtl/` and `tb/`, the patched copies' design descriptions, and release 1.2's change in spare-cell kinds |
 | `tb/` | the self-checking testbench, our own SRAM simulation models, the gate-level benches (`tb/gate`) and the accumulator unit bench (`tb/unit`) |
 | `model/`, `tests/` | the reference model, its unit tests, the checkers' tests and the shared cases |
 | `constraints/` | one SDC per mode (`func`, `shift`), the flow's and the views' |
