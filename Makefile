@@ -238,7 +238,7 @@ $(ECO13_SITES): $(BUILD)/keys/eco-1.3-sites
 $(BUILD)/keys/eco-1.3: $(ECO11_DB) $(ECO13_PATCH) $(ECO13_SITES) FORCE
 	$(call write_key,$(ECO11_DIR)/dwb.def $(ECO11_DIR)/scan_chains.txt $(ECO13_PATCH) $(ECO13_SITES) $(FUNC_SDC) $(SHIFT_SDC) \
 	    $(FLOW_SETUP) flow/eco_cells.tcl flow/eco_cells_route.tcl flow/eco_cells_repair.tcl flow/splice_routes.py flow/read_def.tcl \
-	    flow/eco_cells_finish.tcl \
+	    flow/eco_cells_finish.tcl flow/clock_clearance.tcl \
 	    tools/route_checks.tcl scripts/gds_layer_diff.py flow/parasitics.tcl flow/scan_record.tcl flow/clock_report.tcl \
 	    flow/report.tcl flow/merge_gds.py flow/shift_report.tcl tools/eco_1_3.mk,)
 

@@ -23,6 +23,32 @@ foreach corner {ss ff} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -corner ss -violators -digits 1 >> $out_dir/reports/before.rpt
 
+# Nets near the slew limit
+# New wires beside them add coupling that no repair can take back, since
+# their drivers keep their sizes, so the routing keeps the tracks beside
+# them free, as beside clock wires. A tighter limit for one report lists
+# them.
+set tight_slew 170
+set_max_transition $tight_slew [current_design]
+report_check_types -max_slew -corner ss -violators -digits 1 > $out_dir/reports/tight_slew.rpt
+set_max_transition 200 [current_design]
+set tight [dict create]
+set file [open $out_dir/reports/tight_slew.rpt]
+set tight_report [read $file]
+close $file
+foreach line [split $tight_report \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+} $line -> instance pin]} continue
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $instance]] }
+    if {$inst eq "NULL"} { error "ECO: no instance $instance in the slew report" }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} { dict set tight [$net getName] 1 }
+}
+set file [open $out_dir/reports/tight_nets.txt w]
+puts $file [join [lsort [dict keys $tight]] \n]
+close $file
+puts "ECO: [dict size $tight] nets over $tight_slew ps of slew at SS before the change"
+
 # Start cells and nets
 set start [dict create]
 set start_status [dict create]
