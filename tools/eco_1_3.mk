@@ -12,7 +12,7 @@ $(ECO13_SYNTH_NETLIST): $(BUILD)/keys/eco-1.3-synth
 # bar and the cells at routing faults that the last route shows, into
 # second/, third/ and the stage's folder
 define eco13_route
-	STAGE_OUTPUT=$(1) THREADS=$(THREADS) \
+	STAGE_OUTPUT=$(1) TIGHT_NETS=$(@D)/first/reports/tight_nets.txt THREADS=$(THREADS) \
 	    $(TIMED) -a laypnr -exit flow/eco_cells_route.tcl > $(1)/route.log 2>&1 || { tail -20 $(1)/route.log; exit 1; }
 	python3 flow/splice_routes.py --patched $(1)/patched.def --routed $(1)/routed_nets.def \
 	    --changed $(1)/reports/changed_nets.txt --out $(1)/spliced.def
@@ -45,8 +45,12 @@ $(ECO13_DB): $(BUILD)/keys/eco-1.3
 	python3 scripts/gds_layer_diff.py $(ECO11_DIR)/dwb.gds $(@D)/dwb.gds --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	    --report $(@D)/reports/gds_layers.rpt > $(@D)/gds_layers.log 2>&1 || { tail -5 $(@D)/gds_layers.log; exit 1; }
 	@if grep -E "^changed (75|80|85|90)/" $(@D)/reports/gds_layers.rpt; then echo "eco-1.3: a supply layer changed"; exit 1; fi
+	STAGE_INPUT=$(@D)/dwb.odb REPORT=$(@D)/reports/clock_clearance.rpt \
+	    CHANGED="$(foreach round,first second third,$(@D)/$(round)/reports/changed_nets.txt) $(@D)/reports/changed_nets.txt" \
+	    $(TIMED) -a laypnr -exit flow/clock_clearance.tcl > $(@D)/clock_clearance.log 2>&1 || { tail -5 $(@D)/clock_clearance.log; exit 1; }
 	@grep -E "^ECO" $(@D)/first/*.log $(@D)/second/*.log $(@D)/third/*.log $(@D)/*.log
 	@head -2 $(@D)/first/reports/before.rpt; head -2 $(@D)/reports/setup_ss.rpt; head -2 $(@D)/reports/hold.rpt
 	@grep -c VIOLATED $(@D)/first/reports/electrical_ss.rpt $(@D)/second/reports/electrical_ss.rpt $(@D)/third/reports/electrical_ss.rpt $(@D)/reports/electrical_ss.rpt || true
 	@cat $(@D)/first/reports/new_clocks.rpt $(@D)/first/reports/new_scan.rpt
 	@head -4 $(@D)/reports/shift.rpt
+	@head -2 $(@D)/reports/clock_clearance.rpt
