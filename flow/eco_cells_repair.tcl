@@ -48,10 +48,15 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     set driver NULL
     set new_loads {}
+    # A drive buffer of an earlier round already stands beside the driver,
+    # so it is not a new load to buffer again. Where the slow pins are the
+    # existing loads, such chains gained nothing: two nets had three
+    # buffers in series after the last round.
     foreach iterm [$net getITerms] {
+        set load_name [[$iterm getInst] getName]
         if {[$iterm isOutputSignal]} {
             set driver $iterm
-        } elseif {[dict exists $new_names [[$iterm getInst] getName]]} {
+        } elseif {[dict exists $new_names $load_name] && ![string match eco13_drive_* $load_name]} {
             lappend new_loads $iterm
         }
     }
