@@ -552,7 +552,7 @@ passed, and an open row says what is left.
      - New cells take only gaps with at most two M2 wires above them, and
        flops only gaps with none (``scripts/eco_sites.py``).
      - stage route check (opens and rule faults), sign-off routing and DRC
-     - passes in the first release run: routing and lvs (drc not reached)
+     - passes in the release run of ``5aa22d9``: routing, lvs and drc
    * - 54
      - With a random start, the reset run stopped on RTL assertions at
        0.454 or 1.363 ns for 8 of 12 seeds. The synchronized reset read
@@ -583,14 +583,49 @@ passed, and an open row says what is left.
      - The repair gives the supply rules again before it joins new cells
        to the rails, and the stage stops if any supply pin is on no net.
      - stage check; sign-off grid
-     - fixed; sign-off grid passes on the working build with the fix
+     - passes in the release run of ``5aa22d9``: grid 7 of 7
    * - 57
      - New wires at single spacing on M2 and M3 beside a clock leaf of the
        status payload raised its capacitance from 13.7 to 15.9 fF, and 28
        clock pins rose over the 60 ps slew limit at TT (62.7 ps).
      - layout
      - Double spacing from M2 up brought the leaf to 60.8 ps (19 pins)
-       but put 23 data pins over 200 ps at SS, so the release keeps
-       double spacing on M4 and above; a fix on M2 and M3 alone is open.
+       but put 23 data pins over 200 ps at SS. The scratch routing now
+       takes the free track beside every held clock wire on M3 to M7
+       with keep-out wires (row 58).
      - sign-off clocks
-     - open: 62.7 ps, 28 pins over
+     - passes in the release run of ``5aa22d9``: 58.7 ps
+   * - 58
+     - The double spacing of the changed nets on M4 and above did not keep
+       the track beside clock wires free: the router kept it between
+       changed nets only, and the first release run's layout had 273 runs
+       over two tracks long next to clock wires on M4 to M7. The leaf of
+       row 57 is one of release 1.1's ECO leaves, which are typed as
+       signals, so the stage had not treated it as a clock at all.
+     - layout
+     - Keep-out wires of a pinless net take the free stretches of the
+       tracks beside each held clock wire in the scratch session. A clock
+       net is one typed as a clock or with a clock pin on it.
+     - stage check ``flow/clock_clearance.tcl``, which fails on the first
+       release run's layout (273 runs)
+     - passes in the release run of ``5aa22d9``: 0 runs over two
+       tracks
+   * - 59
+     - With the clock tracks closed, new nets ran beside untouched nets
+       near the slew limit, and three of their pins reached 201.8 ps at SS
+       in sign-off (``report_cycles[19]/SI``), where release 1.1 had about
+       184 ps. Their drivers keep their sizes, so no repair can mend them.
+     - timing
+     - The first session lists the 17 nets over 170 ps at SS before the
+       change, and the routing keeps their tracks free as well.
+     - sign-off electrical
+     - passes in the release run of ``5aa22d9``: 19 of 19, worst 196.3
+       ps
+   * - 60
+     - On two nets whose slow pins are existing loads, each repair round
+       put a new drive buffer in front of the last one, three in series.
+     - layout
+     - A drive buffer of an earlier round is no longer taken for a new
+       load.
+     - stage repair report ``repair.rpt``
+     - fixed in ``5aa22d9``: the last two rounds add nothing

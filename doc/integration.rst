@@ -625,9 +625,10 @@ from its middle (Leven-DWB specification, section Release 1.3 by
 base-layer ECO). A paper check of release 1.2's change against it is in
 ``runs/eco_1_3.rst``.
 
-Release 1.3 is not signed off. Its layout misses the 60 ps clock slew
-limit at TT on 28 pins of one clock leaf in the APB corner (62.7 ps), and
-its hand-off views are those of a layout under work, not of a release.
+Release 1.3 is signed off (release run of ``5aa22d9``,
+``runs/release_1_3.rst``). Its clock slew at TT is 58.7 ps, under the
+60 ps limit, and its worst data slew at SS is 196.3 ps, on the existing
+loads of the APB reset's bypass net.
 
 What is signed off and what rests on estimates
 ==============================================

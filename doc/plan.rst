@@ -1536,17 +1536,20 @@ scratch copy of the layout in which every other net is a fixed net of
 shapes, as in release 1.2, and their wiring is spliced into the patched
 DEF. Release 1.2 widened every fixed clock wire on M4 and above by a track
 in that copy, and its router then spent its rounds on some 92,000 overlaps
-of those shapes with their neighbours. Here the changed signal nets take
-double spacing on M4 and above instead, and the rerouted clock leaf has the
-tree's own double-spacing rule, so every clock wire keeps its free track
-there as before. On M2 and M3 the changed nets keep single spacing, and
-beside a clock leaf of the status payload in the APB corner that raised the
-leaf's capacitance by 16% and put 28 clock pins over the 60 ps slew limit
-at TT, where release 1.1 had 59.0 ps. Double spacing on M2 and M3 too
-brought the leaf to 60.8 ps but lengthened the new nets, and 23 pins rose
-over the 200 ps data slew limit at SS. This is open (Release 1.3 result
-below). Signals stay on M2 to M7, off the
-reserved M7 bands, and the supply layers V7, M8, V8 and M9 do not change;
+of those shapes with their neighbours. Here the track on each side of a
+held clock wire, on M3 to M7 wherever no held shape lies on it, is taken
+by a wire of a pinless net that exists in the scratch copy only, so the
+changed nets cannot use it. A clock wire is a net typed as a clock or one
+with a clock pin on it, since the 11 leaves of release 1.1's ECO are typed
+as signals. The same is done beside the nets that are within 30 ps of the
+slew limit at SS before the change, whose drivers cannot be resized. M3
+stays open for 0.08 um around the changed nets' pins, for pin access. The
+stage fails if a changed net runs on the track next to a clock wire for
+more than two tracks on M4 to M7 (``flow/clock_clearance.tcl``). A spacing
+rule on the changed nets was tried first and did not keep these tracks,
+because the router applies it between routed nets only.
+
+Signals stay on M2 to M7, off the reserved M7 bands, and the supply layers V7, M8, V8 and M9 do not change;
 the stage compares the GDS with release 1.1's layer by layer and stops if
 any of those four differs.
 
@@ -1596,14 +1599,15 @@ Targets
 Release 1.3 result
 ------------------
 
-The ECO meets its own targets: 164 cells added, 11 removed, none moved or
-resized, 218 nets rerouted, hold at FF +6.82 ps, V7 to M9 unchanged, and
-setup, hold and data slew met in both modes at every corner. It does not
-yet meet the 60 ps limit on clock slew at TT, which release 1.1 met by 1 ps:
-new signal wires on M2 and M3 beside one clock leaf in the APB corner add
-coupling, and 28 of its clock pins reach 62.7 ps (``runs/eco_1_3.rst``). Two
-ways of keeping new wires off the clock tracks were tried, and neither
-meets both limits. The next step is to keep the new wires off the tracks
-beside clock wires on M2 and M3 alone, for example with blockages along
-the clock leaves in the scratch copy, or to give that leaf's own sinks a
-stronger driver, which would change a start cell.
+Release 1.3 is signed off: the release run of ``5aa22d9`` from a clean
+checkout ended in ``SIGNOFF PASS dwb_1_3``, and every own check of the
+release command passed (``runs/release_1_3.rst``). The ECO added 163 cells
+and removed 11, moved and resized none, and rerouted 217 nets, with V7 to
+M9 unchanged. Setup is +20.8 ps, hold at FF +6.82 ps, the worst data slew
+196.3 ps at SS and the clock slew 58.7 ps at TT, where release 1.1 had
+59.0 ps. The first release run had missed the clock slew limit at TT
+(62.7 ps) because new wires ran beside a clock leaf of the status payload;
+two spacing rules on the changed nets did not keep them off, and the third
+attempt, wires that take the free tracks beside clock wires and beside the
+nets near the slew limit in the scratch routing, met it
+(``runs/eco_1_3.rst``).

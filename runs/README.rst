@@ -32,6 +32,8 @@ eco-1.2b 25dd615    ECO-1.2   -92.6     -92.6     +7.9   n/a      0         17,7
 rel-1.2b 25dd615    sign-off  +20.5     0         +6.8   n/a      0         17,733    `release_1_2.rst`_
 eco-1.3  0dbf903    ECO-1.3   +14.8     0         +8.8   n/a      0         17,748    `eco_1_3.rst`_
 rel-1.3a 0dbf903    sign-off  +20.3     0         +6.8   n/a      0         17,748    `eco_1_3.rst`_
+eco-1.3b 5aa22d9    ECO-1.3   +4.7      0         +9.0   n/a      0         17,748    `eco_1_3.rst`_
+rel-1.3  5aa22d9    sign-off  +20.8     0         +6.8   n/a      0         17,748    `release_1_3.rst`_
 ======== ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -99,9 +101,15 @@ bench were mended.
 
 .. _eco_1_3.rst: eco_1_3.rst
 
+.. _release_1_3.rst: release_1_3.rst
+
 eco-1.3 gives the flow's timing in the functional and shift modes with
 sign-off's constraints, not the merged mode of the earlier ECO rows.
 rel-1.3a is the first release run of release 1.3, stopped after its grid
 check had failed (fill without supply connections) and its clocks check
 had found 28 clock pins over 60 ps at TT; its DEF was the working build's,
-byte for byte. Release 1.3 has no complete release run yet.
+byte for byte. eco-1.3b is the stage after the third attempt at the clock
+slew (free tracks beside clock wires and tight nets); its flow setup is
+lower on a path of release 1.1's ECO gates beside the APB corner, which
+sign-off times at +20.8 ps. rel-1.3 is the release run of ``5aa22d9``,
+which ended in SIGNOFF PASS.

@@ -59,7 +59,7 @@ dwb_1_3,hold_slack_ns,0.006816
 dwb_1_3,max_delays_ns,10.909
 dwb_1_3,period_ns,0.909
 dwb_1_3,power_mw,102.714
-dwb_1_3,setup_slack_ns,0.020349
+dwb_1_3,setup_slack_ns,0.02081
 dwb_1_3,synth_cells,82258
 dwb_1_3,timed_endpoints,109434
-dwb_1_3,wire_length_um,733652
+dwb_1_3,wire_length_um,733476

@@ -12,7 +12,7 @@ cells and 15 SRAM macros, and it is placed four times at the NPU top.
 ![dwb after routing, release 1.3](doc/images/dwb_1_3.png)
 
 *Routed layout of release 1.3 (`make readme-picture-1.3`, layout of
-`20294a9`): the eight line-buffer banks (blue) and the kernel bank (purple)
+`5aa22d9`): the eight line-buffer banks (blue) and the kernel bank (purple)
 stand in three columns at the west, the four accumulator banks (green) two
 by two east of the lanes, and the two result banks (red) by the east edge.
 The orange bands are the 19 bands of M7 tracks reserved for the NPU top.
@@ -37,68 +37,65 @@ leaves room for their pins ([scripts/eco_sites.py](scripts/eco_sites.py)),
 puts buffers at the drivers of far new loads and in front of the scan links
 near the hold bar, adds a spare island `spare_apb` in the APB corner, routes
 only the nets that gain or lose a pin with every other net held, and then
-runs three repair rounds on the routed and extracted layout. Its
+runs three repair rounds on the routed and extracted layout. The routing
+keeps the track beside every held clock wire, and beside every net that
+was near the slew limit, free ([flow/eco_cells_route.tcl](flow/eco_cells_route.tcl)),
+and the stage fails if a changed net runs next to a clock wire on M4 to M7
+([flow/clock_clearance.tcl](flow/clock_clearance.tcl)). Its
 configuration is [signoff/dwb_1_3.toml](signoff/dwb_1_3.toml): the same
 locked limits, a frozen table that keeps release 1.1's ports, pins, outline,
 placement and the layers V7, M8, V8 and M9, with the 11 removed gates
 listed, and the targets committed before the stage's first run (`09b4706`,
 Leven-DWB specification, section Release 1.3 by base-layer ECO). The plan
 was reviewed before that run (rows 45 to 52 of
-[doc/design_review.rst](doc/design_review.rst), rows 53 to 57 for what the
+[doc/design_review.rst](doc/design_review.rst), rows 53 to 60 for what the
 build found), and the ECO is recorded in [runs/eco_1_3.rst](runs/eco_1_3.rst).
 
-Release 1.3 is **not signed off**. Its first release run, `make
-signoff-1.3 SIGNOFF_ARGS=--release` from a clean checkout of `0dbf903`
-with an empty build folder, built releases 1.0 and 1.1 and the `eco-1.3`
-stage (all three DEFs the same byte for byte as the working build's) and
-the views, and sign-off then failed two checks before the run was stopped:
-`grid`, since the repair rounds had left their fill and buffers with no
-supply connection (fixed since, and the grid check passes on the working
-build of the fix), and `clocks`, with 28 clock pins over the 60 ps clock
-slew limit at TT, worst 62.7 ps. Those pins hang on one leaf of the status
-payload that runs through the APB corner, where release 1.1 had 59.0 ps:
-new wires beside it on M2 and M3 add 16% to its capacitance. Giving the new
-nets double spacing on M2 and M3 as well brought the leaf to 60.8 ps but
-put 23 data pins over the 200 ps slew limit at SS, so the stage keeps
-double spacing on M4 and above and the miss stands in
-[signoff/pending](signoff/pending) after two attempts. Every other check
-that the run reached passed: placement, size, structure, design, frozen,
-parasitics, electrical, corners, slack, equiv, crossings, lvs, macros,
-bench, coverage, exceptions, constrained and sdc. It did not reach drc,
-power, ir, mutants, gatesim, goals and record, and the own checks of the
-release command did not run; on the working build the layout check passed
-49 of 49, the spare and island checks passed and the views with their LEF,
-SDC and model checks were built. CI (`make check`) passed all 13 steps on
-`20294a9` in 29 minutes. Figures below come from sign-off runs of some
-checks on the working build of `20294a9`, whose DEF was the first release
-run's byte for byte, and from that release run (`0dbf903`).
+Release 1.3 is **signed off**. Its release run, `make signoff-1.3
+SIGNOFF_ARGS=--release` from a clean checkout of `5aa22d9` with an empty
+build folder, built releases 1.0 and 1.1, the `eco-1.3` stage and the
+views, and ended in `SIGNOFF PASS dwb_1_3: 29 passed; not applicable: lock,
+antenna, rebuilt, levels, faults` (the release checkout had no lock beside
+it; `signoff run signoff/dwb_1_3.toml --only lock` passes in the working
+checkout of `5aa22d9`), and every own check of the
+command passed: the layout check 49 of 49, the spare and island checks, the
+LEF, SDC and model checks of the views, the equivalence proof, scan shift
+through every chain and reset from X on the ECO netlist, and the
+accumulator unit bench ([runs/release_1_3.rst](runs/release_1_3.rst)). The
+first release run, of `0dbf903`, had missed the 60 ps clock slew limit at
+TT (62.7 ps) on a leaf of the status payload beside which new wires ran.
+Two spacing rules on the changed nets did not keep them off, since the
+router keeps such a rule only between the nets that it routes; the third
+attempt, wires that hold the free tracks beside clock wires in the scratch
+routing, met it. The figures below come from the release run of `5aa22d9`.
 
-| target | specification | measured (`20294a9`, `0dbf903`) |
+| target | specification | measured (release run of `5aa22d9`) |
 |---|---|---|
-| ECO: cells added | at most 200 | 164 (92 of the patch, 50 of the island, 11 buffers at drivers, 7 repair buffers, 4 hold buffers) |
+| ECO: cells added | at most 200 | 163 (92 of the patch, 50 of the island, 11 buffers at drivers, 6 repair buffers, 4 hold buffers) |
 | ECO: start cells removed, moved, resized | at most 80; 0; 0 | 11 (dead read-data gates, each listed); 0; 0 (frozen check 10 of 10) |
-| ECO: nets rerouted | at most 400 | 218 |
+| ECO: nets rerouted | at most 400 | 217 |
 | ECO: layers | supply grid's layers unchanged | V7, M8, V8, M9 unchanged (frozen check and the stage's GDS comparison) |
-| core clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +20.3 ps worst over modes and corners |
+| core clock at SS, setup | 909 ps, 27 ps uncertainty, 5% OCV | +20.8 ps worst over modes and corners |
 | hold at FF | at least +6.8 ps | +6.82 ps (a line-buffer address input that the change does not touch; release 1.1's +3.4 ps scan link has a hold buffer) |
-| slew, capacitance, fanout | at most 200 ps, Liberty limits, 32 | met at SS, TT and FF in both modes (electrical 19 of 19) |
+| slew, capacitance, fanout | at most 200 ps, Liberty limits, 32 | met at SS, TT and FF in both modes (electrical 19 of 19), worst slew 196.3 ps at SS |
+| clock slew at the registers | at most 60 ps at TT | 58.7 ps (release 1.1: 59.0 ps) |
 | `IRQ_STATUS` and `IRQ_ENABLE` bit 2, `ID` 0x04 | Leven-DWB interface | bench 16 of 16 items with release 1.2's exact checks of bit 2 and `ID` 0x44570404; the reset run passes on Verilator seeds 1 to 12 from a random start |
-| clock slew at the registers | at most 60 ps at TT | **missed**: 62.7 ps, 28 pins over (release 1.1: 59.0 ps) |
-| equivalence | final netlist against the patched RTL | sign-off equiv passes; the own proof was not run on this netlist |
+| equivalence | final netlist against the patched RTL | sign-off equiv and rtl pass; the own proof gives EQUIVALENT |
 | spare island | within about 20 um of the APB registers; release 1.2's change fits with no net over 40 um | 50 cells, middle at (41.3, 10.5) um, flops where a scan flop fits; paper check 35.1 um longest; spare check passes |
-| scan | APB chain grows by the new flops | chain 15 has 260 flops; the 34 spare flops stay off the chains |
-| power, static IR drop | workload at 909 ps; at most 3% per rail | 102.7 mW at TT (sign-off run of the working build of `20294a9`); IR drop not run |
-| hand-off views | as release 1.2 | `make views-1.3` on the working build of `20294a9`; LEF, SDC and model checks pass |
+| scan | APB chain grows by the new flops | chain 15 has 260 flops; the 34 spare flops stay off the chains; scan shift passes |
+| power, static IR drop | workload at 909 ps; at most 3% per rail | 102.7 mW at TT; 2.77% on `VDD`, 1.40% on `VSS` |
+| DRC, LVS | clean | 0 violations on 77 of 384 windows; lvs 7 of 7 |
+| hand-off views | as release 1.2 | `make views-1.3`; LEF, SDC and model checks pass (2472 figures, 0 failed) |
 
-Open for release 1.3: the clock slew miss above; a complete release run,
-with drc, IR drop, power, mutants, gate-level simulation and the own
-checks (equivalence proof, scan shift, reset from X) on the release
-netlist; and the island's flops, which stand 14 to 38 um from its middle
-since no closer row gap fits a scan flop under the held wiring. The ECO's
-targets (cells added, removed, moved and resized, nets rerouted, hold at
-FF, the supply layers) are met. CI now builds releases 1.1 and 1.3 and
-runs release 1.3's testbench; release 1.2's stage and testbench left CI to
-keep its time, and `make signoff-1.2` still runs them.
+Open for release 1.3: the island's flops stand 14 to 38 um from its middle,
+since no closer row gap fits a scan flop under the held wiring, and the
+island was checked against release 1.2's gate map on paper only. The worst
+data slew, 196.3 ps at SS on the existing loads of the APB reset's bypass
+net, leaves 3.7 ps. The flow's own timing of the layout reads +4.7 ps of
+setup at SS on a path of release 1.1's ECO gates beside the APB corner,
+where sign-off reads +20.8 ps. CI builds releases 1.1 and 1.3 and runs
+release 1.3's testbench; release 1.2's stage and testbench left CI to keep
+its time, and `make signoff-1.2` still runs them.
 
 ## Release 1.2
 
@@ -285,10 +282,8 @@ of which was seen to fail on a broken input.
 
 Open:
 
-- Release 1.3 is not signed off: 28 clock pins reach 62.7 ps at TT against
-  the 60 ps limit, and its release run is not complete (section Release
-  1.3). Release 1.2 is not signed off either (slew at SS). Releases 1.0 and
-  1.1 are signed off.
+- Release 1.2 is not signed off (slew at SS, section Release 1.2); its
+  change is in release 1.3. Releases 1.0, 1.1 and 1.3 are signed off.
 - The IR-drop figure rests on an assumed bump map (100 um grid, 20 um pads,
   each pad reaching every M9 strap of its net under it), and the worst phase
   leaves 0.23 points to the limit. The NPU top's bump map must confirm it.
