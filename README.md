@@ -95,7 +95,9 @@ net, leaves 3.7 ps. The flow's own timing of the layout reads +4.7 ps of
 setup at SS on a path of release 1.1's ECO gates beside the APB corner,
 where sign-off reads +20.8 ps. CI builds releases 1.1 and 1.3 and runs
 release 1.3's testbench; release 1.2's stage and testbench left CI to keep
-its time, and `make signoff-1.2` still runs them.
+its time, and `make signoff-1.2` still runs them. CI (`make check`) passed
+all 13 steps on `5aa22d9` in 29 minutes, from a fresh clone with an empty
+home folder.
 
 ## Release 1.2
 
