@@ -16,9 +16,10 @@ VIEWS_CHECKS := scripts/check_sdc.tcl scripts/port_timing.tcl scripts/check_mode
 VIEWS_CORNERS := ss tt ff
 
 # Largest difference between a model's port timing and the flat block's, in
-# ps, where the model is optimistic and where it is pessimistic
+# ps, where the model is optimistic and where it is pessimistic. Release
+# 1.1's views give their own pessimistic bound.
 MODEL_TOLERANCE := 8.0
-MODEL_PESSIMISM := 20.0
+MODEL_PESSIMISM ?= 8.0
 
 .PHONY: views views-selftest
 
@@ -88,8 +89,10 @@ $(VIEWS_LEF): $(VIEWS_KEY)
 	@cat $(@D)/reports/lef_check.rpt $(@D)/reports/sdc_*.rpt; grep -H . $(@D)/reports/slack_*.rpt
 
 # The hand-off checks on broken copies of the views, each of which must fail
-# for the reason given beside it
+# for the reason given beside it. The pessimistic copy asks 14 ps more hold
+# at one port, more than the 8 ps bound and less than release 1.1's 20 ps.
 SELFTEST_VIEWS = $(VIEWS_DIR)/selftest
+SELFTEST_PESSIMISM := 14.0
 
 views-selftest: $(VIEWS_LEF)
 	@rm -rf $(SELFTEST_VIEWS) && mkdir -p $(SELFTEST_VIEWS)
@@ -97,6 +100,8 @@ views-selftest: $(VIEWS_LEF)
 	{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS_DIR)/dwb_shift.sdc; } > $(SELFTEST_VIEWS)/sourced.sdc
 	python3 scripts/scale_liberty_table.py $(VIEWS_DIR)/dwb_ss.lib $(SELFTEST_VIEWS)/dwb_ss.lib \
 	    --pin s_axis_tvalid --table rise_constraint --factor 0.95
+	python3 scripts/scale_liberty_table.py $(VIEWS_DIR)/dwb_ss.lib $(SELFTEST_VIEWS)/dwb_ss_pessimistic.lib \
+	    --pin s_axis_tvalid --table rise_constraint --add $(SELFTEST_PESSIMISM)
 	@status=0; \
 	for case in "wrong_port:port 's_axis_valid' not found" "sourced:'source' is no SDC command"; do \
 	    name=$${case%%:*}; reason=$${case#*:}; \
@@ -117,5 +122,16 @@ views-selftest: $(VIEWS_LEF)
 	else \
 	    echo "views self-test FAIL: the scaled SS model failed, but not at the hold of s_axis_tvalid"; \
 	    tail -3 $(SELFTEST_VIEWS)/model_ss.rpt; status=1; \
+	fi; \
+	if python3 scripts/check_model.py $(SELFTEST_VIEWS)/dwb_ss_pessimistic.lib $(VIEWS_DIR)/reports/port_timing_ss.tsv \
+	    $(VIEWS_DIR)/dwb_func.sdc --corner ss --tolerance $(MODEL_TOLERANCE) --pessimism $(MODEL_PESSIMISM) \
+	    > $(SELFTEST_VIEWS)/model_ss_pessimistic.rpt 2>&1; then \
+	    echo "views self-test FAIL: the SS model with $(SELFTEST_PESSIMISM) ps more hold passed the model check"; status=1; \
+	elif grep -q -E "^s_axis_tvalid .* hold +rise .*FAIL" $(SELFTEST_VIEWS)/model_ss_pessimistic.rpt; then \
+	    echo "views self-test pass: the SS model with $(SELFTEST_PESSIMISM) ps more hold failed the model check:"; \
+	    grep -E "^s_axis_tvalid .*FAIL|^  pessimistic|figures compared" $(SELFTEST_VIEWS)/model_ss_pessimistic.rpt; \
+	else \
+	    echo "views self-test FAIL: the SS model with more hold failed, but not at the hold of s_axis_tvalid"; \
+	    tail -3 $(SELFTEST_VIEWS)/model_ss_pessimistic.rpt; status=1; \
 	fi; \
 	exit $$status
