@@ -290,13 +290,14 @@ signoff: eco views
 	exit $$status
 
 # Release 1.1: views of the ECO stage, the whole sign-off of its
-# configuration and the project's own checks on its netlist
+# configuration and the project's own checks on its netlist. Its models
+# were released against a pessimistic bound of 20 ps.
 ECO11_VIEWS_DIR := $(BUILD)/views-1.1
 ECO11_GATE_RTL := $(ECO11_RTL_FILES) $(sort $(wildcard tb/models/*.sv))
 
 .PHONY: views-1.1 signoff-1.1
 views-1.1: $(ECO11_DB)
-	$(MAKE) --no-print-directory views VIEWS_STAGE=$(ECO11_DIR) VIEWS_DIR=$(ECO11_VIEWS_DIR)
+	$(MAKE) --no-print-directory views VIEWS_STAGE=$(ECO11_DIR) VIEWS_DIR=$(ECO11_VIEWS_DIR) MODEL_PESSIMISM=20.0
 
 signoff-1.1: views-1.1
 	@status=0; \
@@ -373,6 +374,8 @@ island-fit-1.3: $(ECO13_DB) $(ECO12_PATCH)
 signoff-1.3: $(ECO13_DB)
 	@status=0; \
 	$(MAKE) --no-print-directory views-1.3 || status=1; \
+	$(MAKE) --no-print-directory views-selftest VIEWS_STAGE=$(ECO13_DIR) VIEWS_DIR=$(ECO13_VIEWS_DIR) \
+	    VIEWS_TIMING=tools/views_timing.tcl || status=1; \
 	signoff run signoff/dwb_1_3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_layout.py $(ECO13_DIR) --stage eco || status=1; \
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/dwb.def || status=1; \

@@ -342,6 +342,18 @@ def main():
         mark = " (memory path, estimate)" if memory and estimate_note else ""
         print(f"  {quantity:<22} {edge:<4} {difference:7.2f} ps at {port}{mark}")
     print()
+    print("Worst difference in each direction, against its bound")
+    for name, sign, bound in (("pessimistic", 1, pessimism), ("optimistic", -1, args.tolerance)):
+        sided = [(difference * PESSIMISTIC_SIGN[row["quantity"]] * sign, row) for row, _, _, difference in results
+                 if difference is not None]
+        if not sided:
+            continue
+        amount, row = max(sided, key=lambda item: item[0])
+        if amount <= 0:
+            print(f"  {name:<12} none")
+        else:
+            print(f"  {name:<12} {amount:7.2f} ps at {row['port']} {row['quantity']} {row['edge']} (bound {bound:.1f} ps)")
+    print()
     print(f"Largest interpolation error of a table at the points looked up, taken as the gap to a parabola "
           f"through the nearest three points: {curvature:.2f} ps")
     compared = sum(1 for result in results if result[1] is not None)

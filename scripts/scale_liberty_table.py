@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a Liberty model with one table of one pin scaled, as a broken input for the model check."""
+"""Writes a copy of a Liberty model with one table of one pin scaled or shifted, as a broken input for the model check."""
 
 import argparse
 import re
@@ -12,7 +12,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--pin", required=True)
     parser.add_argument("--table", required=True, help="first table of this kind in the pin, such as cell_rise")
-    parser.add_argument("--factor", type=float, required=True)
+    parser.add_argument("--factor", type=float, default=1.0)
+    parser.add_argument("--add", type=float, default=0.0, help="added to every value after scaling, in the model's unit")
     args = parser.parse_args()
 
     with open(args.liberty) as text:
@@ -24,18 +25,29 @@ def main():
         sys.exit(f"{args.liberty}: no {args.table} table in pin {args.pin}")
 
     def scale(match):
-        return f"{float(match.group(0)) * args.factor:.2f}"
+        return f"{float(match.group(0)) * args.factor + args.add:.2f}"
 
+    # values only, so that the table's own indices stay
     index = table + 1
+    in_values = False
+    changed = 0
     while not lines[index].strip().startswith("}"):
-        if '"' in lines[index]:
-            head, quoted, tail = lines[index].split('"', 2)
-            lines[index] = head + '"' + re.sub(r"-?\d+(\.\d+)?", scale, quoted) + '"' + tail
+        in_values = in_values or lines[index].strip().startswith("values")
+        if in_values and '"' in lines[index]:
+            parts = lines[index].split('"')
+            for quoted in range(1, len(parts), 2):
+                parts[quoted] = re.sub(r"-?\d+(\.\d+)?(e-?\d+)?", scale, parts[quoted])
+            lines[index] = '"'.join(parts)
+            changed += 1
+        if in_values and ");" in lines[index]:
+            break
         index += 1
+    if not changed:
+        sys.exit(f"{args.liberty}: no values in the {args.table} table of pin {args.pin}")
 
     with open(args.output, "w") as text:
         text.write("\n".join(lines))
-    print(f"{args.output}: {args.table} of {args.pin} scaled by {args.factor}")
+    print(f"{args.output}: {args.table} of {args.pin} scaled by {args.factor}, plus {args.add}")
 
 
 if __name__ == "__main__":
