@@ -54,10 +54,10 @@
      localparam real APB_RESET_NS = 30.0;
 +
 +    // clk at 25 MHz, the core reset of 4 pclk + 4 clk and the APB reset of
-+    // 4 clk at that clock
++    // 1 pclk + 4 clk at that clock
 +    localparam real SLOW_PERIOD_NS = 40.0;
 +    localparam real SLOW_CORE_RESET_NS = 200.0;
-+    localparam real SLOW_APB_RESET_NS = 160.0;
++    localparam real SLOW_APB_RESET_NS = 170.0;
      localparam int HANG_CYCLES = 40000;
  
      // Value mixes
