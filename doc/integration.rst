@@ -215,7 +215,7 @@ Clocks and resets
 Both clocks enter on the south edge at their own pins and need no relation
 to each other. Everything on the streams is on ``clk``, everything on APB
 and ``irq`` on ``pclk``, and the block makes its own crossings between them.
-Both clocks must run during either reset and whenever a job is in progress.
+When either clock may stop is given in Leven-DWB interface, section Clocks.
 The Liberty models give each clock's insertion delay to the block's
 registers as clock-tree-path arcs, which the top's tree can balance against.
 
@@ -239,22 +239,26 @@ one domain must leave clean.
 +-------------+--------------------------------------------------------------+
 | reset       | minimum low time, both clocks running                        |
 +=============+==============================================================+
-| ``rst_n``   | 5 ``pclk`` periods (50 ns at 100 MHz), over the derived need |
-|             | of 4 ``pclk`` and 4 ``clk`` periods (43.6 ns)                |
+| ``rst_n``   | at least 4 ``pclk`` + 4 ``clk`` periods and at least 5       |
+|             | ``pclk`` periods (50 ns at 100 MHz and 1.1 GHz)              |
 +-------------+--------------------------------------------------------------+
-| ``presetn`` | 3 ``pclk`` periods (30 ns at 100 MHz)                        |
+| ``presetn`` | at least 1 ``pclk`` + 4 ``clk`` periods and at least 3       |
+|             | ``pclk`` periods (30 ns at 100 MHz and 1.1 GHz)              |
 +-------------+--------------------------------------------------------------+
-| both        | each its own minimum, released in either order               |
+| both        | each its own minimum, asserted together at power-up,         |
+|             | released in either order                                     |
 +-------------+--------------------------------------------------------------+
 
-At power-up both resets are asserted with both clocks running, each is held
-for its minimum, and they are released in either order. The core keeps
-working for up to three ``clk`` edges after ``rst_n`` falls and leaves reset
-2 to 3 ``clk`` cycles after it rises. The APB side sees the core out of
-reset up to three ``pclk`` cycles later, and until then a doorbell is
-refused with ``ERROR`` bit 2, so software waits for ``STATUS.core_ready``
-before its first doorbell. An APB access in the first cycle after
-``presetn`` rises is served normally. What each reset does at the ports is
+At power-up both resets are asserted together with both clocks running,
+each is held for its minimum, and they are released in either order. The
+core keeps working for up to three ``clk`` edges after ``rst_n`` falls and
+leaves reset 2 to 3 ``clk`` cycles after it rises. The APB side sees the
+core out of reset up to three ``pclk`` cycles later, and until then a
+doorbell is refused with ``ERROR`` bit 2, so software waits for
+``STATUS.core_ready`` before its first doorbell. The APB domain leaves
+reset at the second ``pclk`` edge after ``presetn`` rises and decides its
+first transfer at the third, so an access started before then is decided
+there and completes with wait states. What each reset does at the ports is
 given in Leven-DWB interface, section Resets.
 
 

@@ -82,9 +82,11 @@ Clocks
 ======
 
 ``clk`` runs at up to 1.1 GHz and ``pclk`` at up to 100 MHz, asynchronous to
-each other. Both must run whenever either reset is asserted or a job is in
-progress. Everything on the streams is on ``clk`` and everything on APB and
-``irq`` on ``pclk``.
+each other. Both must run while either reset is asserted, a job is queued,
+a done job is not yet counted in ``JOBS_DONE``, or a doorbell is in
+progress. At other times either clock may stop, and every register access
+except a ``DOORBELL`` write completes with ``clk`` stopped. Everything on the
+streams is on ``clk`` and everything on APB and ``irq`` on ``pclk``.
 
 
 Registers
@@ -92,10 +94,15 @@ Registers
 
 Registers are 32 bits wide at byte addresses. An unlisted address, an
 unaligned one included, reads 0, a write to it is ignored, and neither gives
-an error. Every access completes with no wait state, except a DOORBELL write.
-A read returns each register as it was at the ``pclk`` edge that ends the
-transfer's setup phase, the edge at which the transfer is decided, and a
-change at that edge is not seen.
+an error. Every access completes with no wait state, except a DOORBELL write
+and an access whose setup phase starts before the APB domain has left reset
+(see Resets). A read returns each register as it was at the ``pclk`` edge at
+which the transfer is decided, normally the edge that ends its setup phase,
+and a change at that edge is not seen. A write to any register but
+``DOORBELL`` takes effect at the edge that completes it, the end of its
+access phase. A hardware event that sets a W1C bit at that edge leaves the
+bit set, while a write of 1 clears a bit set at an earlier edge of the
+transfer.
 ``apb_pslverr`` is 0 except on a refused doorbell.
 
 +--------+-----------------+--------+--------------+--------------------------------+
@@ -114,7 +121,8 @@ change at that edge is not seen.
 | 0x00C  | ``STATUS``      | RO     | live         | 0 core_ready, 2:1 free queue   |
 |        |                 |        |              | entries (0 to 2), 3 busy (free |
 |        |                 |        |              | below 2), 4 error (``ERROR``   |
-|        |                 |        |              | not 0)                         |
+|        |                 |        |              | not 0). Bits 3:1 have no       |
+|        |                 |        |              | meaning while core_ready is 0. |
 +--------+-----------------+--------+--------------+--------------------------------+
 | 0x010  | ``ERROR``       | W1C    | 0x00000000   | 0 tlast mismatch, 1 doorbell   |
 |        |                 |        |              | refused (queue full), 2        |
@@ -148,9 +156,7 @@ version 0x03 and has the same registers as release 1.3. Release 1.1 reads
 version 0x02 and has no bit 2 in ``IRQ_ENABLE`` and ``IRQ_STATUS``. Release
 1.0 reads version 0x01 and has no ``STALLS`` either, so its address 0x024
 reads 0. Unlisted bits of the
-other registers read 0. A
-hardware event that sets a W1C bit in the same ``pclk`` cycle as a write
-clears it leaves the bit set. ``STATUS`` follows the core through
+other registers read 0. ``STATUS`` follows the core through
 synchronizers and lags it by a few ``pclk`` cycles. With the core out of
 reset and idle it reads 0x00000005.
 
@@ -378,9 +384,10 @@ Interrupts
 
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, a level on ``pclk``.
 ``IRQ_STATUS`` bit 0 is set each time the APB side learns that one or more
-jobs are done, and bit 1 each time an event sets an ``ERROR`` bit. Software
-clears each bit by writing 1 to it. ``JOBS_DONE``, ``LAST_CYCLES`` and
-``STALLS`` are updated in the same ``pclk`` cycle as bit 0.
+jobs are done, and bit 1 on every event that sets an ``ERROR`` bit, whether
+or not that ``ERROR`` bit was already set. Software clears each bit by
+writing 1 to it. ``JOBS_DONE``, ``LAST_CYCLES`` and ``STALLS`` are updated
+in the same ``pclk`` cycle as bit 0.
 
 Long stall
 ----------
@@ -447,22 +454,30 @@ must run during a reset.
 |                    | within three ``pclk`` cycles, and doorbells are refused |
 |                    | with ``ERROR`` bit 2.                                   |
 +--------------------+---------------------------------------------------------+
-| APB (``presetn``)  | Registers take their reset values, ``irq`` is 0 and     |
-|                    | the APB half of the crossing is idle. ``apb_pready``    |
-|                    | is 0 while the domain is in reset, so no transfer       |
-|                    | completes. The core is untouched, running and queued    |
-|                    | jobs go on, and jobs done after the reset are counted   |
-|                    | in ``JOBS_DONE``.                                       |
+| APB (``presetn``)  | The domain enters reset at the second ``pclk`` edge     |
+|                    | after ``presetn`` falls. At the third, registers take   |
+|                    | their reset values, ``irq`` falls and the APB half of   |
+|                    | the crossing goes idle, and from then on                |
+|                    | ``apb_pready`` is 0 until the domain is out of reset,   |
+|                    | so no transfer completes. The domain leaves reset at    |
+|                    | the second edge after ``presetn`` rises and decides its |
+|                    | first transfer at the third. The core is untouched,     |
+|                    | running and queued jobs go on, and jobs done after the  |
+|                    | reset are counted in ``JOBS_DONE``.                     |
 +--------------------+---------------------------------------------------------+
 
 After the core reset ends, ``s_axis_tready`` stays 0 until a queued job
 expects input and ``m_axis_tvalid`` stays 0 until a job has output. A
 doorbell is refused with ``ERROR`` bit 2 until the APB side sees the core
 out of reset, up to three ``pclk`` cycles, and software waits for
-``STATUS.core_ready`` before ringing. After the APB reset ends, an access in
-the first cycle is served normally from the reset values. A master that
-holds an access phase through the reset has it served as a new transfer
-after the reset.
+``STATUS.core_ready`` before ringing. After the APB reset, an access whose
+setup phase starts before the domain has left reset, or whose access phase
+is held through the reset, is decided at the third ``pclk`` edge after
+``presetn`` rises and completes at the next edge, with wait states.
+``STATUS`` reads 0x00000008 (``core_ready`` 0, no free entry) for transfers
+decided at that edge and the next, while its synchronizers restart. A
+doorbell rung then waits for the crossing to restart and is answered as
+usual, so it is refused with ``ERROR`` bit 2 only if the core is in reset.
 
 A reset during a command transfer ends as follows.
 
@@ -473,12 +488,19 @@ A reset during a command transfer ends as follows.
 +-----------------------------------------------+------------------------------+-----------------+
 | core reset before the core saw the request    | pslverr, ``ERROR`` bit 2     | not queued      |
 +-----------------------------------------------+------------------------------+-----------------+
-| core reset after the core accepted, before    | either accepted, or pslverr  | lost with the   |
-| the answer reached the APB side               | with ``ERROR`` bit 2 (order  | queue           |
-|                                               | free)                        |                 |
+| core reset after the core accepted, before    | either accepted, or pslverr  | runs until the  |
+| the answer reached the APB side               | with ``ERROR`` bit 2 (order  | core enters     |
+|                                               | free)                        | reset, and the  |
+|                                               |                              | rest of it is   |
+|                                               |                              | lost with the   |
+|                                               |                              | queue           |
 +-----------------------------------------------+------------------------------+-----------------+
-| core reset after the answer reached the APB   | as answered                  | lost with the   |
-| side                                          |                              | queue           |
+| core reset after the answer reached the APB   | as answered                  | runs until the  |
+| side                                          |                              | core enters     |
+|                                               |                              | reset, and the  |
+|                                               |                              | rest of it is   |
+|                                               |                              | lost with the   |
+|                                               |                              | queue           |
 +-----------------------------------------------+------------------------------+-----------------+
 | APB reset before the core saw the request     | none, the transfer is        | not queued      |
 |                                               | abandoned                    |                 |

@@ -161,9 +161,9 @@ subnormal pattern read from a bank counts as zero. Any other value gives
   ``m`` is 0
 - else, with ``E = max(eX, eY)``, each magnitude is shifted right by
   ``E - e`` (truncated, 0 for a shift of 32 or more), the signs are applied
-  and the two are added exactly. A sum of magnitude 2^32 or more is shifted
-  right by one (truncated) and ``E`` is incremented. The result ``(E, sum)``
-  is called S.
+  and the two are added exactly. A sum of magnitude 2^32 or more has its
+  magnitude shifted right by one (truncated toward zero) and ``E`` is
+  incremented. The result ``(E, sum)`` is called S.
 
 ``round(S)`` gives ``0x7FC00000`` for NaN, the signed infinity for
 infinity and ``0x00000000`` for ``m`` = 0. Otherwise ``M = |m|`` is shifted
@@ -306,11 +306,21 @@ run starts with tap 0 of channel 5, which is the other half of the word that
 channel 1 just updated. That update reads the bank and does not chain,
 because an address is a word and a half.
 
-A tile takes ``ceil(H/3) x ceil(W/3) x 9 x 16 / L`` cycles, which is
+A tile takes ``ceil(H/3) x ceil(W/3) x 9 x 16 / L`` issue cycles, which is
 11 x 11 x 9 x 4 = 4,356 at 32x32 and four lanes. That leaves 44 cycles of
-the 4,400-cycle budget, so band, group, block and tile changes cost no
-cycle. Staging is double-buffered, and the next tile's rows are loaded while
-the last band runs.
+the 4,400-cycle budget, so band, group and block changes cost no cycle.
+Staging is double-buffered, and the next tile's rows are loaded while the
+last band runs, into the row slots that the running tile has released. The
+last band keeps its slots until its last block has been read, and a halo
+row also leaves the odd slot after it empty (section Line buffer). When the
+next tile's first band does not fit into the slots that are left, its first
+block waits until the missing rows have been loaded into released slots.
+This happens only where a bottom halo row is followed by a top one, or
+where the last band has three rows and the tile has one halo row. Between
+32x32 tiles with both halo rows it costs 36 cycles, so such a tile takes
+4,392 cycles, still within the budget. The largest cost is 132 cycles,
+between 3x32 tiles with both halo rows. Two lanes lose the same number of
+cycles. Every other tile change costs no cycle.
 
 Tile overlap
 ------------
@@ -321,11 +331,17 @@ job as soon as the running one has issued its last operation. The exceptions
 are drain and clear jobs, which wait until the last accumulator update has
 been written, and the kernel rules in Leven-DWB interface, section Ordering.
 The steady-state tile period is therefore the issue count, plus the
-kernel read in dX.
+kernel read in dX and the wait for row slots at a dW tile change with halo
+rows (section Weight-gradient tiles). This assumes that each job is queued,
+and its input offered, while the job ahead of it runs. The queue holds two
+jobs, so a job can only be queued once the job two places ahead of it is
+done, and short tiles can therefore come further apart than their issue
+count (at four lanes, dW tiles of 72 issue cycles or fewer).
 
 +------+------+--------------------+--------------------+--------------------+
 | L    | mode | issue cycles,      | period, about      | budget             |
-|      |      | 32x32 tile         |                    |                    |
+|      |      | zero-padded 32x32  |                    |                    |
+|      |      | tile               |                    |                    |
 +======+======+====================+====================+====================+
 | 4    | dX   | 4,096              | 4,135              | 4,400              |
 +------+------+--------------------+--------------------+--------------------+
@@ -636,24 +652,40 @@ of one domain must leave clean.
 
 The core must still be in reset at that point, or a request from before the
 reset could be accepted after it. The core leaves reset 2 to 3 clk after
-``rst_n`` rises, so ``rst_n`` must be low for at least 4 pclk + 4 clk
-(43.6 ns).
+``rst_n`` rises, so ``rst_n`` must be low for at least 4 pclk + 4 clk. We
+also ask for at least 5 pclk, which is the longer of the two at 100 MHz and
+1.1 GHz.
 
-The APB reset drops the request at once. The core sees it low within 3 clk
-and drops its acknowledge one clk later, 3.6 ns in all, and the APB side
-raises a new request only when its synchronized acknowledge is low. The APB
-domain therefore needs only two clean edges of its own reset. The status
-handshake needs nothing more, because the core holds its status request until
-it sees an acknowledge.
+The APB domain enters reset at the second pclk edge after ``presetn`` falls
+and drops the request at the third, up to 3 pclk after the fall. In the
+worst case the core's first synchronizer flop first catches the request at
+the very edge at which it falls. The core then captures the descriptor two
+clk later, raises its acknowledge at the next edge and drops it at the one
+after, 4 clk after the fall. The APB domain leaves reset at the second pclk
+edge after ``presetn`` rises and first samples the acknowledge at the third,
+at least 2 pclk after the rise. It raises a new request only once it has
+seen the acknowledge low. Had it sampled before the core was done with the
+cut request, the core's late acknowledge could answer the next doorbell,
+whose job would then never run. ``presetn`` must therefore be low for at
+least 1 pclk + 4 clk, and for at least 3 pclk so that the domain sees two
+clean edges of its reset. The status handshake needs nothing more, because
+the core holds its status request until it sees an acknowledge.
+
+At power-up both resets are asserted together. ``presetn`` then lasts until
+the core has entered reset (3 clk), so the APB side never takes the status
+request or the state of a core that has not yet been reset.
 
 +--------------+---------------------------------------------------------------+
 | reset        | minimum low time, both clocks running                         |
 +==============+===============================================================+
-| ``rst_n``    | 5 pclk periods (50 ns), derived need 43.6 ns                  |
+| ``rst_n``    | at least 4 pclk + 4 clk periods and at least 5 pclk periods   |
+|              | (50 ns at 100 MHz and 1.1 GHz)                                |
 +--------------+---------------------------------------------------------------+
-| ``presetn``  | 3 pclk periods (30 ns)                                        |
+| ``presetn``  | at least 1 pclk + 4 clk periods and at least 3 pclk periods   |
+|              | (30 ns at 100 MHz and 1.1 GHz)                                |
 +--------------+---------------------------------------------------------------+
-| both         | each its own minimum, released in either order                |
+| both         | each its own minimum, asserted together at power-up, released |
+|              | in either order                                               |
 +--------------+---------------------------------------------------------------+
 
 
