@@ -14,12 +14,13 @@ gate map, and the first run of the ECO stage. Rows 43 and 44 are own checks
 that failed in release 1.2's first release run. Rows 45 to 52 come from a
 review of release 1.3's ECO plan (commit ``09b4706``), made on the plan,
 release 1.1's layout and sign-off reports and a trial patch, before the
-first run of the ``eco-1.3`` stage. Rows 53 to 57 were found while release
-1.3 was built. The design described in Leven-DWB specification carries
+first run of the ``eco-1.3`` stage. Rows 53 to 60 were found while release
+1.3 was built, and rows 61 and 62 in the signed-off release 1.3. The design described in Leven-DWB specification carries
 every fix. The status column gives the state after the whole sign-off run
 on route-6 for rows 1 to 17, after release 1.1's release run for rows 18 to
-28, after release 1.2's release run for rows 29 to 44, and after release
-1.3's release run for rows 45 to 57 (see the run table): a run named there
+28, after release 1.2's release run for rows 29 to 44, after release
+1.3's release run for rows 45 to 60, and after its second release run for
+rows 61 and 62 (see the run table): a run named there
 passed, and an open row says what is left.
 
 .. list-table::
@@ -629,3 +630,32 @@ passed, and an open row says what is left.
        load.
      - stage repair report ``repair.rpt``
      - fixed in ``5aa22d9``: the last two rounds add nothing
+   * - 61
+     - With ``clk`` at 25 MHz a core reset of its minimum length (4 pclk +
+       4 clk, 200 ns) lasts five ``clk`` edges, fewer than the seven stages
+       of a lane's dot product. The lane-step assertion in ``dwb`` then
+       compared power-up tags of lanes 1 to 3, which have no reset, in
+       stages without an operation, and the one in ``dwb_lane`` compared
+       ``out_valid`` with ``$past(dot_valid, 7)`` from before the reset.
+       Every result stayed correct.
+     - false assertion failure at slow clocks
+     - The tag is checked only where the lane's output is valid, and
+       ``out_valid`` is compared with a record of ``dot_valid`` that the
+       reset clears. No gate changes.
+     - reset run: power-up and two core resets in traffic at 25 MHz, which
+       fail on Verilator seeds 1 to 12 and a zero start before the mend
+     - passes in the second release run: bench 16 of 16, and seeds 1 to
+       12 from a random start
+   * - 62
+     - The Liberty model check allowed 20 ps where a model is pessimistic,
+       widened for release 1.1's models (17.8 ps more hold at
+       ``apb_paddr``) and kept for every later release, while the
+       documents gave 8 ps. Nothing showed that the pessimistic bound can
+       fail.
+     - check weaker than stated
+     - The check holds 8 ps on both sides again, and release 1.1's views
+       keep the 20 ps that they were released with. The self-test adds an
+       SS model with 14 ps more hold at ``s_axis_tvalid``.
+     - ``views-selftest``, run by ``make signoff-1.3``
+     - passes in the second release run: the shifted model fails at 13.64
+       ps against 8 ps, release 1.3's models within 4.99 ps

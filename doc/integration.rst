@@ -345,12 +345,16 @@ Each model is checked against the flat block when the views are built.
 For every input its setup and hold to its clock, and for every output its
 early and late clock-to-output delay, are taken from the flat block timed
 with the hand-off SDC and SPEF at the model's corner, and from the model
-looked up at the same input slews and at 4 fF. Where the model is
-optimistic they may differ by at most 8 ps, the specification's hold
-uncertainty, so a model error that passes is smaller than the hold margin
-that the top keeps anyway. Where the model is pessimistic (more setup or
-hold, a later late output, an earlier early output) it may differ by up to
-20 ps, which costs the top margin but never hides a miss. Release 1.2's
+looked up at the same input slews and at 4 fF. They may differ by at most
+8 ps, the specification's hold uncertainty, both where the model is
+optimistic, so a model error that passes is smaller than the hold margin
+that the top keeps anyway, and where it is pessimistic (more setup or hold,
+a later late output, an earlier early output), which would cost the top
+margin. Release 1.1's views keep the 20 ps pessimistic bound that they were
+released with. Release 1.3's models differ from the flat block by at most
+4.99 ps where pessimistic (the late clock-to-output of ``apb_prdata[6]`` at
+SS) and 3.73 ps where optimistic (the setup of ``apb_paddr[4]`` at SS).
+Release 1.2's
 models are written with each input of a gate timed on its own, as sign-off
 times the flat block. The model writer's timer otherwise takes two inputs
 of a gate that share a net as switching together, which makes an early
@@ -369,10 +373,11 @@ releases 1.0 and 1.1 were written with the writer's default and are kept as
 released. Release 1.1's ask 8 to 18 ps more hold at ``apb_paddr`` than its
 flat block, and the same AO332x1 lies on those paths, but its share there
 was not measured. A hold table scaled by 5% (10 ps) fails the check, and
-the model's early clock-to-output on the APB outputs is about 3 ps later
-than the flat block's, so hold at the top is that much optimistic there,
-against budgets of 4 ns. The worst differences of the current views are in
-their reports (``reports/model_ss.rpt`` and the like).
+so does one shifted by 14 ps to the pessimistic side. The models' early
+clock-to-output on the APB outputs is about 3 ps later than the flat
+block's, so hold at the top is that much optimistic there, against budgets
+of 4 ns. Each corner's report (``reports/model_ss.rpt`` and the like) ends
+with the worst difference on each side and its bound.
 
 
 Test
@@ -571,11 +576,11 @@ Release 1.2's Liberty models are the first written with each gate input
 timed on its own (section Timing models). The first build of its views,
 written with the writer's default, asked 21.2 ps more hold than the flat
 block at SS at ``apb_paddr[2]`` rising and ``apb_paddr[3]`` falling, over
-the model check's 20 ps bound. Both edges reach ``apb_pslverr`` with a
-falling D through ``_125968_``, an AO332x1 whose A2 and A3 pins share one
-net. Timed as switching together, the two inputs made the early fall
-through the gate 17.1 ps faster, and the next gate's faster input edge
-added 0.6 ps. The rest, 3.7 ps, is the ``pclk`` pin's wire and first
+the 20 ps bound that the model check then allowed. Both edges reach
+``apb_pslverr`` with a falling D through ``_125968_``, an AO332x1 whose
+A2 and A3 pins share one net. Timed as switching together, the two inputs
+made the early fall through the gate 17.1 ps faster, and the next gate's
+faster input edge added 0.6 ps. The rest, 3.7 ps, is the ``pclk`` pin's wire and first
 buffer. With the inputs timed one by one, the worst hold difference is
 3.7 ps at SS, 3.9 ps at TT and 4.0 ps at FF, and every one of the 2,472
 figures at each corner passes (views of the release run of ``25dd615``,
@@ -629,8 +634,8 @@ from its middle (Leven-DWB specification, section Release 1.3 by
 base-layer ECO). A paper check of release 1.2's change against it is in
 ``runs/eco_1_3.rst``.
 
-Release 1.3 is signed off (release run of ``5aa22d9``,
-``runs/release_1_3.rst``). Its clock slew at TT is 58.7 ps, under the
+Release 1.3 is signed off (release run of ``167f568``,
+``runs/release_1_3b.rst``). Its clock slew at TT is 58.7 ps, under the
 60 ps limit, and its worst data slew at SS is 196.3 ps, on the existing
 loads of the APB reset's bypass net.
 

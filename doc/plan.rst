@@ -1631,15 +1631,16 @@ Targets
 Release 1.3 result
 ------------------
 
-Release 1.3 is signed off: the release run of ``5aa22d9`` from a clean
+Release 1.3 is signed off: the release run of ``167f568`` from a clean
 checkout ended in ``SIGNOFF PASS dwb_1_3``, and every own check of the
-release command passed (``runs/release_1_3.rst``). The ECO added 163 cells
-and removed 11, moved and resized none, and rerouted 217 nets, with V7 to
-M9 unchanged. Setup is +20.8 ps, hold at FF +6.82 ps, the worst data slew
-196.3 ps at SS and the clock slew 58.7 ps at TT, where release 1.1 had
-59.0 ps. The first release run had missed the clock slew limit at TT
-(62.7 ps) because new wires ran beside a clock leaf of the status payload;
-two spacing rules on the changed nets did not keep them off, and the third
-attempt, wires that take the free tracks beside clock wires and beside the
-nets near the slew limit in the scratch routing, met it
+release command passed (``runs/release_1_3b.rst``). Its layout is the one
+first signed off at ``5aa22d9`` (``runs/release_1_3.rst``). The ECO added
+163 cells and removed 11, moved and resized none, and rerouted 217 nets,
+with V7 to M9 unchanged. Setup is +20.8 ps, hold at FF +6.82 ps, the worst
+data slew 196.3 ps at SS and the clock slew 58.7 ps at TT, where release
+1.1 had 59.0 ps. The first release run had missed the clock slew limit at
+TT (62.7 ps) because new wires ran beside a clock leaf of the status
+payload; two spacing rules on the changed nets did not keep them off, and
+the third attempt, wires that take the free tracks beside clock wires and
+beside the nets near the slew limit in the scratch routing, met it
 (``runs/eco_1_3.rst``).

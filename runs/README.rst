@@ -34,6 +34,7 @@ eco-1.3  0dbf903    ECO-1.3   +14.8     0         +8.8   n/a      0         17,7
 rel-1.3a 0dbf903    sign-off  +20.3     0         +6.8   n/a      0         17,748    `eco_1_3.rst`_
 eco-1.3b 5aa22d9    ECO-1.3   +4.7      0         +9.0   n/a      0         17,748    `eco_1_3.rst`_
 rel-1.3  5aa22d9    sign-off  +20.8     0         +6.8   n/a      0         17,748    `release_1_3.rst`_
+rel-1.3b 167f568    sign-off  +20.8     0         +6.8   n/a      0         17,748    `release_1_3b.rst`_
 ======== ========== ========= ========= ========= ====== ======== ========= ========= =======================
 
 The synthesis estimates come from the synthesis tool's own layout estimate
@@ -103,6 +104,8 @@ bench were mended.
 
 .. _release_1_3.rst: release_1_3.rst
 
+.. _release_1_3b.rst: release_1_3b.rst
+
 eco-1.3 gives the flow's timing in the functional and shift modes with
 sign-off's constraints, not the merged mode of the earlier ECO rows.
 rel-1.3a is the first release run of release 1.3, stopped after its grid
@@ -112,4 +115,7 @@ byte for byte. eco-1.3b is the stage after the third attempt at the clock
 slew (free tracks beside clock wires and tight nets); its flow setup is
 lower on a path of release 1.1's ECO gates beside the APB corner, which
 sign-off times at +20.8 ps. rel-1.3 is the release run of ``5aa22d9``,
-which ended in SIGNOFF PASS.
+which ended in SIGNOFF PASS. rel-1.3b is the release run of ``167f568``,
+with the lane assertions mended, slow-clock resets in the bench and the
+views held to 8 ps on both sides; its layout is rel-1.3's, and it ended in
+SIGNOFF PASS.

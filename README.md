@@ -49,27 +49,43 @@ listed, and the targets committed before the stage's first run (`09b4706`,
 Leven-DWB specification, section Release 1.3 by base-layer ECO). The plan
 was reviewed before that run (rows 45 to 52 of
 [doc/design_review.rst](doc/design_review.rst), rows 53 to 60 for what the
-build found), and the ECO is recorded in [runs/eco_1_3.rst](runs/eco_1_3.rst).
+build found and rows 61 and 62 for what was found after its sign-off), and
+the ECO is recorded in [runs/eco_1_3.rst](runs/eco_1_3.rst).
+
+Release 1.3's RTL patch also carries two lane assertions that hold after a
+core reset shorter than the lane pipeline, which only a slow `clk` allows:
+lanes 1 to 3's tag is checked only with a valid result, and `out_valid` is
+compared with a record of `dot_valid` that the reset clears. No gate
+changes. Synthesis of the patched RTL gives the same netlist byte for byte
+as before, so the `eco-1.3` stage's inputs and layout are those signed off
+at `5aa22d9`. The reset run powers up with `clk` at 25 MHz and both resets
+at their minimum lengths (Leven-DWB specification, section Resets), and
+ends with two core resets of 4 pclk + 4 clk at 25 MHz in traffic. It fails
+on the RTL before the change and passes after it. The views' model check
+holds 8 ps where a model is optimistic and 8 ps where it is pessimistic,
+and its self-test fails a model made 14 ps pessimistic.
 
 Release 1.3 is **signed off**. Its release run, `make signoff-1.3
-SIGNOFF_ARGS=--release` from a clean checkout of `5aa22d9` with an empty
+SIGNOFF_ARGS=--release` from a clean checkout of `167f568` with an empty
 build folder, built releases 1.0 and 1.1, the `eco-1.3` stage and the
 views, and ended in `SIGNOFF PASS dwb_1_3: 29 passed; not applicable: lock,
 antenna, rebuilt, levels, faults` (the release checkout had no lock beside
 it; `signoff run signoff/dwb_1_3.toml --only lock` passes in the working
-checkout of `5aa22d9`), and every own check of the
-command passed: the layout check 49 of 49, the spare and island checks, the
-LEF, SDC and model checks of the views, the equivalence proof, scan shift
-through every chain and reset from X on the ECO netlist, and the
-accumulator unit bench ([runs/release_1_3.rst](runs/release_1_3.rst)). The
-first release run, of `0dbf903`, had missed the 60 ps clock slew limit at
-TT (62.7 ps) on a leaf of the status payload beside which new wires ran.
-Two spacing rules on the changed nets did not keep them off, since the
-router keeps such a rule only between the nets that it routes; the third
-attempt, wires that hold the free tracks beside clock wires in the scratch
-routing, met it. The figures below come from the release run of `5aa22d9`.
+checkout), and every own check of the command passed: the views with
+their self-test, the layout check 49 of 49,
+the spare and island checks, the equivalence proof, scan shift through
+every chain and reset from X on the ECO netlist, and the accumulator unit
+bench ([runs/release_1_3b.rst](runs/release_1_3b.rst)). Its `eco-1.3` DEF
+is the working build's byte for byte. The first release run of release
+1.3, of `0dbf903`, had missed the 60 ps clock slew limit at TT (62.7 ps) on
+a leaf of the status payload beside which new wires ran. Two spacing rules
+on the changed nets did not keep them off, since the router keeps such a
+rule only between the nets that it routes; the third attempt, wires that
+hold the free tracks beside clock wires in the scratch routing, met it in
+the release run of `5aa22d9` ([runs/release_1_3.rst](runs/release_1_3.rst)).
+The figures below come from the release run of `167f568`.
 
-| target | specification | measured (release run of `5aa22d9`) |
+| target | specification | measured (release run of `167f568`) |
 |---|---|---|
 | ECO: cells added | at most 200 | 163 (92 of the patch, 50 of the island, 11 buffers at drivers, 6 repair buffers, 4 hold buffers) |
 | ECO: start cells removed, moved, resized | at most 80; 0; 0 | 11 (dead read-data gates, each listed); 0; 0 (frozen check 10 of 10) |
@@ -79,13 +95,13 @@ routing, met it. The figures below come from the release run of `5aa22d9`.
 | hold at FF | at least +6.8 ps | +6.82 ps (a line-buffer address input that the change does not touch; release 1.1's +3.4 ps scan link has a hold buffer) |
 | slew, capacitance, fanout | at most 200 ps, Liberty limits, 32 | met at SS, TT and FF in both modes (electrical 19 of 19), worst slew 196.3 ps at SS |
 | clock slew at the registers | at most 60 ps at TT | 58.7 ps (release 1.1: 59.0 ps) |
-| `IRQ_STATUS` and `IRQ_ENABLE` bit 2, `ID` 0x04 | Leven-DWB interface | bench 16 of 16 items with release 1.2's exact checks of bit 2 and `ID` 0x44570404; the reset run passes on Verilator seeds 1 to 12 from a random start |
+| `IRQ_STATUS` and `IRQ_ENABLE` bit 2, `ID` 0x04 | Leven-DWB interface | bench 16 of 16 items with release 1.2's exact checks of bit 2 and `ID` 0x44570404; the reset run, with its power-up and two core resets at 25 MHz, passes on Verilator seeds 1 to 12 from a random start |
 | equivalence | final netlist against the patched RTL | sign-off equiv and rtl pass; the own proof gives EQUIVALENT |
 | spare island | within about 20 um of the APB registers; release 1.2's change fits with no net over 40 um | 50 cells, middle at (41.3, 10.5) um, flops where a scan flop fits; paper check 35.1 um longest; spare check passes |
 | scan | APB chain grows by the new flops | chain 15 has 260 flops; the 34 spare flops stay off the chains; scan shift passes |
 | power, static IR drop | workload at 909 ps; at most 3% per rail | 102.7 mW at TT; 2.77% on `VDD`, 1.40% on `VSS` |
 | DRC, LVS | clean | 0 violations on 77 of 384 windows; lvs 7 of 7 |
-| hand-off views | as release 1.2 | `make views-1.3`; LEF, SDC and model checks pass (2472 figures, 0 failed) |
+| hand-off views | as release 1.2, models within 8 ps of the flat block | `make views-1.3`; LEF, SDC and model checks pass, 2472 figures at each corner; models at most 4.99 ps pessimistic (late clock-to-output of `apb_prdata[6]`, SS) and 3.73 ps optimistic (setup of `apb_paddr[4]`, SS); self-test 4 of 4 |
 
 Open for release 1.3: the island's flops stand 14 to 38 um from its middle,
 since no closer row gap fits a scan flop under the held wiring, and the
@@ -96,8 +112,8 @@ setup at SS on a path of release 1.1's ECO gates beside the APB corner,
 where sign-off reads +20.8 ps. CI builds releases 1.1 and 1.3 and runs
 release 1.3's testbench; release 1.2's stage and testbench left CI to keep
 its time, and `make signoff-1.2` still runs them. CI (`make check`) passed
-all 13 steps on `5aa22d9` in 29 minutes, from a fresh clone with an empty
-home folder.
+all 13 steps on `167f568` in 34 minutes, from a fresh clone with an empty
+home folder, on a machine that was also building the release run.
 
 ## Release 1.2
 
@@ -322,12 +338,23 @@ Known weaknesses, kept as listed misses:
 - Hold at FF has only +6.8 ps in hand.
 - The gate-level scan and reset runs are zero-delay, and the reset run covers
   the idle block only.
-- The Liberty model check allows 8 ps. The `clk` ports agree within 1 ps, so
-  an error of a few ps on a `clk` arc would pass; the largest difference,
-  7.65 ps on the hold of `apb_paddr[0]` at SS, comes from the model's reduced
-  `pclk` input net. The models' early clock-to-output on the APB outputs is
-  about 3 ps later than the flat block's, so hold at the top is that much
-  optimistic there (budgets of 4 ns).
+- The Liberty model check allows 8 ps on each side, so an error of a few ps
+  on a `clk` arc would pass. Release 1.0's largest difference, 7.65 ps on
+  the hold of `apb_paddr[0]` at SS, comes from the model's reduced `pclk`
+  input net. Release 1.1's views keep the 20 ps pessimistic bound that they
+  were released with (17.8 ps at `apb_paddr`). The models' early
+  clock-to-output on the APB outputs is about 3 ps later than the flat
+  block's, so hold at the top is that much optimistic there (budgets of
+  4 ns).
+- Releases 1.0 to 1.2 keep the two lane assertions as released, and they
+  fire after a core reset shorter than the lane pipeline (seven `clk`
+  edges), which the reset minimums allow only with a slow `clk`. Release
+  1.3's bench runs the short resets at 25 MHz only.
+- dX tiles narrower than 9 columns (11 with all four halos) come further
+  apart than the issue count plus 37 cycles: back to back, a 32x1 tile
+  takes 858 cycles for 128 issue cycles (a scratch sweep at four lanes,
+  not kept in the project). Leven-DWB specification, section
+  Input-gradient tiles (dX), does not say so.
 - The hand-off SDCs take the port budgets' reference from internal register
   clock pins, so they resolve against the netlist, not against the Liberty
   models.
