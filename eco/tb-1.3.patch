@@ -66,9 +66,9 @@
      endtask
  
 -    // Start-up reset with every input random beforehand
-+    // Start-up reset with every input random beforehand. With noise, both
-+    // resets run from time zero at their minimum lengths and clk at 25 MHz,
-+    // which is fewer clk edges than a lane pipeline is deep.
++    // Start-up reset. With noise, the inputs are random and both resets
++    // run from time zero at their minimum lengths with clk at 25 MHz, which
++    // is fewer clk edges than a lane pipeline is deep.
      task power_up(input bit noise);
        source.random_mode = noise;
        sink.random_mode = noise;
