@@ -168,9 +168,13 @@ Own checks
 What was not run
 ----------------
 
-The slow-clock resets run at 25 MHz only; the reset minimums' other clock
-rates were swept in scratch benches that the project does not keep (the
-specification's Resets section gives the derivation). DRC ran on 77 of the
+The bench runs the slow-clock resets at 25 MHz only. Scratch copies of its
+reset run with ``clk`` at 10 MHz and 5 MHz, and the resets at their minimum
+lengths there (``rst_n`` 440 and 840 ns, ``presetn`` 410 and 810 ns),
+passed on the mended RTL on Verilator seeds 1 to 6 from a random start and
+from a zero start; they are not kept. The reset minimums at other clock
+rates were swept in scratch benches that the project does not keep either
+(the specification's Resets section gives the derivation). DRC ran on 77 of the
 384 windows that the sign-off command draws. The gate-level scan and reset
 runs are zero-delay. Release 1.2's gate map was checked against the new
 island on paper only. Nothing else was left out beyond the items that

@@ -349,7 +349,8 @@ Known weaknesses, kept as listed misses:
 - Releases 1.0 to 1.2 keep the two lane assertions as released, and they
   fire after a core reset shorter than the lane pipeline (seven `clk`
   edges), which the reset minimums allow only with a slow `clk`. Release
-  1.3's bench runs the short resets at 25 MHz only.
+  1.3's bench runs the short resets at 25 MHz only; scratch copies at 10
+  and 5 MHz passed and are not kept.
 - dX tiles narrower than 9 columns (11 with all four halos) come further
   apart than the issue count plus 37 cycles: back to back, a 32x1 tile
   takes 858 cycles for 128 issue cycles (a scratch sweep at four lanes,
