@@ -333,7 +333,8 @@ Known weaknesses, kept as listed misses:
   three edges of its clock and then turns all of them on, and its reset run
   passes on seeds 1 to 12; a fault forced after reset still stops it. The
   one assertion with no disable clause, in the result buffer, is therefore
-  not checked during the first 28 ns of a run. The earlier releases'
+  not checked during the first 28 ns of a run, and the first 120 ns of the
+  reset run, whose power-up runs `clk` at 25 MHz. The earlier releases'
   benches are as released.
 - Hold at FF has only +6.8 ps in hand.
 - The gate-level scan and reset runs are zero-delay, and the reset run covers
