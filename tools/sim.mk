@@ -54,3 +54,42 @@ bench-verilator: $(BENCH_BUILD)/verilator/obj/dwb_tb
 bench-lanes2: BENCH_RUNS_SELECTED = lanes2
 bench-lanes2:
 	$(call bench_loop,poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) $(BENCH_FILES) tb/lanes2/dwb_tb_lanes2.sv --top dwb_tb_lanes2 $$plusargs --seed $$seed,$(BENCH_BUILD)/lanes2)
+
+# Back-to-back dX tile periods (tb/period), at four and two lanes, on the
+# frozen RTL and bench and on release 1.3's patched copy. Each run passes
+# when every result matched and its last line is BENCH PASS; the periods
+# are printed, not judged. $(PERIOD_BUILD)/periods.txt holds the PERIOD
+# lines of each run and whether the two RTLs gave the same.
+PERIOD_BUILD := build/period
+PERIOD_TB := tb/period/dwb_tb_period.sv
+
+.PHONY: dx-period
+
+dx-period: $(ECO13_SRC)/applied
+	@rm -rf $(PERIOD_BUILD) && mkdir -p $(PERIOD_BUILD)
+	@sed 's|^|$(ECO13_SRC)/|' $(ECO13_SRC)/tb/files.f > $(PERIOD_BUILD)/files-1.3.f
+	@sed 's|^|$(ECO13_SRC)/|' $(ECO13_SRC)/tb/bench.f > $(PERIOD_BUILD)/bench-1.3.f
+	@for lanes in 4 2; do \
+	    poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) $(BENCH_FILES) $(PERIOD_TB) --top dwb_tb_period \
+	        -G LANES=$$lanes --seed 1 > $(PERIOD_BUILD)/lanes$$lanes.log 2>&1 & \
+	    poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) -f $(PERIOD_BUILD)/files-1.3.f -f $(PERIOD_BUILD)/bench-1.3.f \
+	        -D PERIOD_BENCH_1_1 $(PERIOD_TB) --top dwb_tb_period -G LANES=$$lanes --seed 1 > $(PERIOD_BUILD)/lanes$$lanes-1.3.log 2>&1 & \
+	done; wait; \
+	failed=0; for run in lanes4 lanes2 lanes4-1.3 lanes2-1.3; do \
+	    log=$(PERIOD_BUILD)/$$run.log; last=$$(grep -v '^\s*$$' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && grep -q '^PERIOD ' $$log; then \
+	        echo "$$run: pass, $$(grep -c '^PERIOD ' $$log) shapes"; \
+	    else echo "$$run: FAIL, $$(grep -m1 'BENCH FAIL' $$log || echo "last line: $$last")"; failed=1; fi; \
+	done; \
+	{ for run in lanes4 lanes2 lanes4-1.3 lanes2-1.3; do echo "# $$run"; grep '^PERIOD ' $(PERIOD_BUILD)/$$run.log; done; \
+	  for lanes in 4 2; do \
+	    grep '^PERIOD ' $(PERIOD_BUILD)/lanes$$lanes.log > $(PERIOD_BUILD)/frozen.tmp; \
+	    grep '^PERIOD ' $(PERIOD_BUILD)/lanes$$lanes-1.3.log > $(PERIOD_BUILD)/release.tmp; \
+	    if [ ! -s $(PERIOD_BUILD)/frozen.tmp ] || [ ! -s $(PERIOD_BUILD)/release.tmp ]; \
+	    then echo "# $$lanes lanes: a run printed no period, nothing compared"; \
+	    elif cmp -s $(PERIOD_BUILD)/frozen.tmp $(PERIOD_BUILD)/release.tmp; \
+	    then echo "# $$lanes lanes: release 1.3 gives the same periods"; \
+	    else echo "# $$lanes lanes: release 1.3 gives other periods"; fi; \
+	  done; } > $(PERIOD_BUILD)/periods.txt; \
+	grep '^# .* lanes:' $(PERIOD_BUILD)/periods.txt; \
+	[ $$failed -eq 0 ]
