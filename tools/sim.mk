@@ -59,7 +59,8 @@ bench-lanes2:
 # frozen RTL and bench and on release 1.3's patched copy. Each run passes
 # when every result matched and its last line is BENCH PASS; the periods
 # are printed, not judged. $(PERIOD_BUILD)/periods.txt holds the PERIOD
-# lines of each run and whether the two RTLs gave the same.
+# lines of each run and whether the two RTLs gave the same, and
+# summary.txt the tables of scripts/period_table.py.
 PERIOD_BUILD := build/period
 PERIOD_TB := tb/period/dwb_tb_period.sv
 
@@ -92,4 +93,5 @@ dx-period: $(ECO13_SRC)/applied
 	    else echo "# $$lanes lanes: release 1.3 gives other periods"; fi; \
 	  done; } > $(PERIOD_BUILD)/periods.txt; \
 	grep '^# .* lanes:' $(PERIOD_BUILD)/periods.txt; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && python3 scripts/period_table.py $(PERIOD_BUILD)/periods.txt > $(PERIOD_BUILD)/summary.txt \
+	    && echo 'summary in $(PERIOD_BUILD)/summary.txt'
