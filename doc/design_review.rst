@@ -15,13 +15,15 @@ that failed in release 1.2's first release run. Rows 45 to 52 come from a
 review of release 1.3's ECO plan (commit ``09b4706``), made on the plan,
 release 1.1's layout and sign-off reports and a trial patch, before the
 first run of the ``eco-1.3`` stage. Rows 53 to 60 were found while release
-1.3 was built, and rows 61 and 62 in the signed-off release 1.3. The design described in Leven-DWB specification carries
-every fix. The status column gives the state after the whole sign-off run
-on route-6 for rows 1 to 17, after release 1.1's release run for rows 18 to
-28, after release 1.2's release run for rows 29 to 44, after release
-1.3's release run for rows 45 to 60, and after its second release run for
-rows 61 and 62 (see the run table): a run named there
-passed, and an open row says what is left.
+1.3 was built, rows 61 and 62 in the signed-off release 1.3, and row 63 in
+the specification's dX tile period. The design described in Leven-DWB
+specification carries every fix. The status column gives the state after
+the whole sign-off run on route-6 for rows 1 to 17, after release 1.1's
+release run for rows 18 to 28, after release 1.2's release run for rows 29
+to 44, after release 1.3's release run for rows 45 to 60, after its second
+release run for rows 61 and 62 (see the run table), and after the dX period
+run for row 63: a run named there passed, and an open row says what is
+left.
 
 .. list-table::
    :header-rows: 1
@@ -659,3 +661,21 @@ passed, and an open row says what is left.
      - ``views-selftest``, run by ``make signoff-1.3``
      - passes in the second release run: the shifted model fails at 13.64
        ps against 8 ps, release 1.3's models within 4.99 ps
+   * - 63
+     - The specification gave back-to-back dX tiles a period of about the
+       issue count + 39 cycles at every width. The measured period is the
+       issue count + 37 from 9 columns at four lanes (11 with a left halo)
+       and from 4 at two lanes; narrower tiles wait for the read-ahead of
+       each half row's first two columns, and a 32x1 tile at four lanes
+       takes 858 cycles for 128 issue cycles.
+     - specification false for narrow tiles
+     - Leven-DWB specification, section Input-gradient tiles (dX), gives
+       the read-ahead's 13-cycle half row, the widths from which the period
+       is the issue count + 37, and the periods of narrower tiles; section
+       Tile overlap and its table follow. No RTL changes.
+     - dX period run, ``make dx-period``: five back-to-back tiles of each
+       shape, every halo set, four and two lanes, release 1.0's and 1.3's
+       RTL
+     - run of ``9fb421d`` (``runs/dx_tile_period.rst``): all four runs
+       pass, both RTLs give the same periods, and the specification's
+       table is the run's summary

@@ -233,20 +233,68 @@ order is:
 Each lane keeps a 3x3 window for each group of the half and slides it one
 column every ``8/L`` cycles. At four lanes every cycle reads three
 line-buffer words, rows ``y-1``, ``y`` and ``y+1`` at column ``x+1`` in the
-group's channel quad. The first two columns of each half row are read ahead
-on the line buffer's fourth read port, so a half-row change costs no cycle.
+group's channel quad. The first two columns of each half row, 12 words, are
+read ahead on the line buffer's fourth read port. That read-ahead starts in
+the first cycle of the previous half row, gives way where it meets that
+half row's reads in one bank, and the half row starts once it is complete.
+A half row therefore takes at least 13 cycles, more where the read-ahead
+gives way often, and a half-row change costs no cycle only where the
+previous half row outlasts the read-ahead.
 
 Results of the first half go into the result banks. During the second half
 each pixel's first beat (channels 0 to 7) is read back from the banks while
 its second beat comes from the lanes, so results leave pixel-major at one
-beat a cycle. A row at four lanes takes 4W cycles, and the output is busy
-during its second half.
+beat a cycle. A row takes ``16W/L`` cycles (4W at four lanes) where the
+read-ahead keeps up, and the output is busy during its second half.
 
 A tile takes ``H x W x 16 / L`` issue cycles, 32 x 32 x 4 = 4,096 at
 32x32 and four lanes. Before its first issue the tile's 36 kernel words are
-read into the lanes' kernel registers, one a cycle with three cycles of
-latency, so back-to-back tiles follow each other about every
-4,096 + 39 = 4,135 cycles.
+read into the lanes' kernel registers, one a cycle, and 37 cycles pass
+without issue between back-to-back tiles. From 9 columns at four lanes (11
+with a left halo) and from 4 columns at two lanes, back-to-back tiles
+therefore follow each other every issue count + 37 cycles (section Tile
+overlap gives the 32x32 figures).
+
+Narrower tiles are paced by the read-ahead: a 32x1 tile at four lanes
+takes about 26 cycles a row where its issue takes 4. Their periods at 32
+rows, with the issue count in brackets, are:
+
++---------+--------------+--------------+--------------+--------------+
+| columns | four lanes,  | four lanes,  | two lanes,   | two lanes,   |
+|         | no side halo | both side    | no side halo | both side    |
+|         |              | halos        |              | halos        |
++=========+==============+==============+==============+==============+
+| 1       | 858 (128)    | 920 (128)    | 860 (256)    | 860 (256)    |
++---------+--------------+--------------+--------------+--------------+
+| 2       | 860 (256)    | 984 (256)    | 864 (512)    | 910 (512)    |
++---------+--------------+--------------+--------------+--------------+
+| 3       | 892 (384)    | 1,001 (384)  | 914 (768)    | 960 (768)    |
++---------+--------------+--------------+--------------+--------------+
+| 4       | 894 (512)    | 1,066 (512)  | issue + 37   | issue + 37   |
++---------+--------------+--------------+--------------+--------------+
+| 5       | 957 (640)    | 1,113 (640)  | issue + 37   | issue + 37   |
++---------+--------------+--------------+--------------+--------------+
+| 6       | 973 (768)    | 1,145 (768)  | issue + 37   | issue + 37   |
++---------+--------------+--------------+--------------+--------------+
+| 7       | 992 (896)    | 1,178 (896)  | issue + 37   | issue + 37   |
++---------+--------------+--------------+--------------+--------------+
+| 8       | 1,076        | 1,242        | issue + 37   | issue + 37   |
+|         | (1,024)      | (1,024)      |              |              |
++---------+--------------+--------------+--------------+--------------+
+| 9       | issue + 37   | 1,309        | issue + 37   | issue + 37   |
+|         |              | (1,152)      |              |              |
++---------+--------------+--------------+--------------+--------------+
+| 10      | issue + 37   | 1,347        | issue + 37   | issue + 37   |
+|         |              | (1,280)      |              |              |
++---------+--------------+--------------+--------------+--------------+
+
+A tile with one side halo comes between the two columns of its lane count.
+Top and bottom halo rows add up to 7 cycles, consecutive periods of one
+shape differ by up to 4 cycles, and the extra cycles grow with the row
+count (an 8x1 tile at four lanes takes 234). The figures come from the
+bench's dX period run, ``make dx-period`` (run record
+``runs/dx_tile_period.rst``), at four and two lanes, on release 1.0's RTL
+and on release 1.3's, which give the same periods.
 
 Weight-gradient tiles (dW)
 --------------------------
@@ -331,23 +379,25 @@ job as soon as the running one has issued its last operation. The exceptions
 are drain and clear jobs, which wait until the last accumulator update has
 been written, and the kernel rules in Leven-DWB interface, section Ordering.
 The steady-state tile period is therefore the issue count, plus the
-kernel read in dX and the wait for row slots at a dW tile change with halo
-rows (section Weight-gradient tiles). This assumes that each job is queued,
-and its input offered, while the job ahead of it runs. The queue holds two
-jobs, so a job can only be queued once the job two places ahead of it is
-done, and short tiles can therefore come further apart than their issue
-count (at four lanes, dW tiles of 72 issue cycles or fewer).
+kernel read in dX, the read-ahead of dX tiles narrower than 9 to 11 columns
+at four lanes or 4 columns at two lanes (section Input-gradient tiles), and
+the wait for row slots at a dW tile change with halo rows (section
+Weight-gradient tiles). This assumes that each job is queued, and its input
+offered, while the job ahead of it runs. The queue holds two jobs, so a job
+can only be queued once the job two places ahead of it is done, and short
+tiles can therefore come further apart than their issue count (at four
+lanes, dW tiles of 72 issue cycles or fewer).
 
 +------+------+--------------------+--------------------+--------------------+
 | L    | mode | issue cycles,      | period, about      | budget             |
 |      |      | zero-padded 32x32  |                    |                    |
 |      |      | tile               |                    |                    |
 +======+======+====================+====================+====================+
-| 4    | dX   | 4,096              | 4,135              | 4,400              |
+| 4    | dX   | 4,096              | 4,133              | 4,400              |
 +------+------+--------------------+--------------------+--------------------+
 | 4    | dW   | 4,356              | 4,356              | 4,400              |
 +------+------+--------------------+--------------------+--------------------+
-| 2    | dX   | 8,192              | 8,231              | none               |
+| 2    | dX   | 8,192              | 8,229              | none               |
 +------+------+--------------------+--------------------+--------------------+
 | 2    | dW   | 8,712              | 8,712              | none               |
 +------+------+--------------------+--------------------+--------------------+

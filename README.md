@@ -352,11 +352,13 @@ Known weaknesses, kept as listed misses:
   edges), which the reset minimums allow only with a slow `clk`. Release
   1.3's bench runs the short resets at 25 MHz only; scratch copies at 10
   and 5 MHz passed and are not kept.
-- dX tiles narrower than 9 columns (11 with all four halos) come further
-  apart than the issue count plus 37 cycles: back to back, a 32x1 tile
-  takes 858 cycles for 128 issue cycles (a scratch sweep at four lanes,
-  not kept in the project). Leven-DWB specification, section
-  Input-gradient tiles (dX), does not say so.
+- Back-to-back dX tiles narrower than 9 columns at four lanes (11 with a
+  left halo) and than 4 columns at two lanes come further apart than the
+  issue count plus 37 cycles, since each half row waits for the read-ahead
+  of its first two columns: a 32x1 tile at four lanes takes 858 cycles for
+  128 issue cycles. Leven-DWB specification, section Input-gradient tiles
+  (dX), gives their periods, from the dX period run of `9fb421d`
+  (`make dx-period`, [runs/dx_tile_period.rst](runs/dx_tile_period.rst)).
 - The hand-off SDCs take the port budgets' reference from internal register
   clock pins, so they resolve against the netlist, not against the Liberty
   models.
@@ -377,6 +379,7 @@ Known weaknesses, kept as listed misses:
 | `make views` | the hand-off views in `build/dwb/views/`: LEF, Liberty at SS, TT and FF, plain SDC of both modes, netlist, SPEF, GDS, scan chains; with the LEF, SDC and model checks (`views-selftest` runs them on broken copies) |
 | `scripts/ir_phases.sh X:Y ...` | the power and IR-drop checks at other phases of the bump grid, one output folder each |
 | `make bench`, `bench-verilator` | every testbench run in the simulator or in Verilator (`make bench-lanes2` runs a smoke test at two lanes) |
+| `make dx-period` | the dX period bench: back-to-back dX tile periods by width, halos and lane count, on release 1.0's and release 1.3's RTL, summarized in `build/period/summary.txt` |
 | `make unit-accumulator`, `scan-shift`, `reset-x`, `equiv` | the project's own checks, one by one; each has a `*-selftest` on broken inputs (`gate-selftest` for the gate-level pair) |
 | `make readme-picture-1.3` | the picture above, from release 1.3's ECO stage (`readme-picture-1.2` and `readme-picture` draw releases 1.2 and 1.0) |
 
@@ -395,7 +398,7 @@ picture's colours), Verilator, the ASAP7 platform of OpenROAD-flow-scripts
 |---|---|
 | `rtl/` | the RTL of release 1.0, frozen, one module per file |
 | `eco/` | the RTL and testbench patches of releases 1.1, 1.2 and 1.3 against `rtl/` and `tb/`, the patched copies' design descriptions, and release 1.2's change in spare-cell kinds |
-| `tb/` | the self-checking testbench, our own SRAM simulation models, the gate-level benches (`tb/gate`) and the accumulator unit bench (`tb/unit`) |
+| `tb/` | the self-checking testbench, our own SRAM simulation models, the gate-level benches (`tb/gate`), the accumulator unit bench (`tb/unit`) and the dX period bench (`tb/period`) |
 | `model/`, `tests/` | the reference model, its unit tests, the checkers' tests and the shared cases |
 | `constraints/` | one SDC per mode (`func`, `shift`), the flow's and the views' |
 | `flow/`, `scripts/` | the layout scripts, the view scripts and the project's own checks |
