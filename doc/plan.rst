@@ -249,11 +249,11 @@ read-ahead keeps up, and the output is busy during its second half.
 
 A tile takes ``H x W x 16 / L`` issue cycles, 32 x 32 x 4 = 4,096 at
 32x32 and four lanes. Before its first issue the tile's 36 kernel words are
-read into the lanes' kernel registers, one a cycle, and 37 cycles pass
-without issue between back-to-back tiles. From 9 columns at four lanes (11
-with a left halo) and from 4 columns at two lanes, back-to-back tiles
-therefore follow each other every issue count + 37 cycles (section Tile
-overlap gives the 32x32 figures).
+read into the lanes' kernel registers, one a cycle. From 9 columns at four
+lanes (11 with a left halo) and from 4 columns at two lanes, 37 cycles pass
+without issue between back-to-back tiles, which therefore follow each
+other every issue count + 37 cycles (section Tile overlap gives the 32x32
+figures).
 
 Narrower tiles are paced by the read-ahead: a 32x1 tile at four lanes
 takes about 26 cycles a row where its issue takes 4. Their periods at 32
