@@ -122,11 +122,14 @@ module dwb_tb_period;
 
       // 32 rows at widths 1 to 12 and 16, with each of the 16 halo sets
       /* verilator unroll_disable */
-      for (int h = 0; h < 16; h++)
+      for (int set = 0; set < 16; set++) begin
+        logic [3:0] halos;
+        halos = set[3:0];
         /* verilator unroll_disable */
         for (int width = 1; width <= 16; width++)
           if (width <= 12 || width == 16)
-            measure(32, width, 4'(h));
+            measure(32, width, halos);
+      end
       // 8 rows, for the share of each row in the period
       measure(8, 1, 4'b0000);
       measure(8, 4, 4'b0000);
