@@ -101,5 +101,11 @@ periods; it was not traced cycle by cycle in a waveform.
 Between tiles, 37 cycles pass without issue (the kernel read), as the
 32x32 periods of 4,133 and 8,229 show.
 
+At ``93aed84`` the bench's halo-set loop was rewritten so that Verilator
+builds it too. ``make dx-period`` there gives the same summary, and a
+Verilator build of the bench on the frozen RTL at four lanes printed the
+same 213 PERIOD lines and BENCH PASS (``verilator --binary --timing`` with
+the options of ``make bench-verilator``, top ``dwb_tb_period``).
+
 Not run: widths 13 to 15 and 17 to 32 at 32 rows apart from 32x32 and
 32x30, halo sets at fewer rows, and gate-level timing of these runs.
