@@ -113,7 +113,10 @@ where sign-off reads +20.8 ps. CI builds releases 1.1 and 1.3 and runs
 release 1.3's testbench; release 1.2's stage and testbench left CI to keep
 its time, and `make signoff-1.2` still runs them. CI (`make check`) passed
 all 13 steps on `167f568` in 34 minutes, from a fresh clone with an empty
-home folder, on a machine that was also building the release run.
+home folder, on a machine that was also building the release run, and
+again on `249cffd` (34 minutes), which adds the dX period bench and the
+specification's dX tile periods; the later commits change documents and
+the period bench only.
 
 ## Release 1.2
 
